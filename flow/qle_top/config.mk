@@ -59,8 +59,8 @@ export SYNTH_KEEP_MODULES = qle_parser$$qle_top.u_parser \
 # stream takes STREAM_TRACK_SHARE percent of the M6 tracks over a bank.
 # The west strip is sized at 40%, which leaves room for the ingress hold
 # buffers and the parser's repair, and the north strip is 45 um tall. The die
-# comes to about 3:1. Above the first two banks the north strip is the
-# fence of the register block and the distributor.
+# comes to about 3:1. The register block and the distributor are fenced at
+# the same utilization at the west end of the north strip.
 export CHANNEL_WIDTH = 12
 export NORTH_STRIP = 45
 export EAST_STRIP = 30
@@ -72,6 +72,10 @@ export STREAM_TRACK_SHARE = 50
 # registers filled only the upper 50 um of the 75 um band, and the stream's
 # M6 wires overflowed above the banks' north ends.
 export STREAM_UTILIZATION = 65
+
+# The band ends STREAM_CLEARANCE um below the banks' north edges, where the
+# banks' pins and the merge's result queues need the channel tops' tracks.
+export STREAM_CLEARANCE = 20
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_partitions.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_regions.tcl

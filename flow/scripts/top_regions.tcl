@@ -52,10 +52,13 @@ set stage_width [expr {($stage_width / $site_width + 1) * $site_width}]
 
 # INGRESS REGISTER
 # The ingress register stands on the west edge over the band's height, next
-# to the s_axis_ pins.
+# to the s_axis_ pins. The band's top lies STREAM_CLEARANCE below the banks'
+# north edges, where the banks' pins, the merge's result queues and the
+# vertical wires into the north strip meet.
 set core [$block getCoreArea]
 set bank [[$block findInst u_bank0] getBBox]
-fence $block u_stream_ingress [$core xMin] [expr {[$core xMin] + $stage_width}] [$bank yMax] $band
+set band_top [expr {[$bank yMax] - [ord::microns_to_dbu $::env(STREAM_CLEARANCE)]}]
+fence $block u_stream_ingress [$core xMin] [expr {[$core xMin] + $stage_width}] $band_top $band
 
 # CHANNEL REGISTERS
 # Stream registers 1 to 3 stand in the channels between the banks, so that
@@ -67,7 +70,7 @@ for {set k 1} {$k <= 3} {incr k} {
   set east [[$block findInst u_bank$k] getBBox]
   set middle [expr {([$west xMax] + [$east xMin]) / 2}]
   fence $block u_stream_channel$k [expr {$middle - $stage_width / 2}] [expr {$middle + $stage_width / 2}] \
-    [$west yMax] $band
+    $band_top $band
 }
 
 # EGRESS REGISTER
@@ -93,8 +96,21 @@ fence $block u_parser [expr {[$core xMin] + $stage_width + $halo}] [expr {[$firs
 
 # REGISTER AND DISTRIBUTOR FENCE
 # The register block, which reads the parser's event counters, and the
-# distributor take the north strip above the first two banks, next to the
-# west strip. The merge stays east of them.
-set second [[$block findInst u_bank1] getBBox]
-fence $block {u_registers u_distributor} [$first xMin] [$second xMax] [$core yMax] \
-  [expr {[$core yMax] - [$first yMax] - $halo_y}]
+# distributor stand in the north strip at the west end, next to the west
+# strip. The fence is only as wide as their cells need at
+# STRIP_UTILIZATION. Over both first banks it left the merge's result
+# queues for those banks no room, and the placer put them in the channel
+# tops, where the stream's wires already crowd.
+set north_height [expr {[$core yMax] - [$first yMax] - $halo_y}]
+set control_area 0
+foreach inst [$block getInsts] {
+  set unit [lindex [split [$inst getName] /] 0]
+  if {$unit eq "u_registers" || $unit eq "u_distributor"} {
+    set master [$inst getMaster]
+    set control_area [expr {$control_area + [$master getWidth] * [$master getHeight]}]
+  }
+}
+set control_width [expr {round($control_area / $north_height / ($::env(STRIP_UTILIZATION) / 100.0))}]
+set control_width [expr {($control_width / $site_width + 1) * $site_width}]
+fence $block {u_registers u_distributor} [$first xMin] [expr {[$first xMin] + $control_width}] \
+  [$core yMax] $north_height
