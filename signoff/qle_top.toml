@@ -107,3 +107,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the flow swaps every flop of the top for its scan twin before the floorplan and stitches the top's flops into eight chains, five of which also pass through a partition in the RTL, and the RTL ties scan_out[7:5] low"
+
+# CLOCK DOMAIN CROSSINGS
+# The register handshake of the specification's clocking section: a
+# four-phase request and acknowledge through two-stage synchronizers, with
+# the access fields and the answer held until the other side has taken them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_registers.acknowledge", "u_registers.ready"]
+reason = "request, acknowledge and STATUS.READY are levels, each into a two-stage qle_synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_write", "u_ahb.request_address", "u_ahb.request_write_data"]
+to = ["u_registers.command_write", "u_registers.command_word", "u_registers.command_data"]
+reason = "the access fields are held from the request's rise until the acknowledge returns, and the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.answer_error", "u_registers.answer_read_data"]
+to = ["u_ahb.answer_refused", "u_ahb.ahb_hrdata"]
+reason = "the answer registers hold until the next request, and the slave loads them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.reset_n", "u_core_reset.stage_first"]
+reason = "the core reset is asserted asynchronously and released through qle_reset_synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset.reset_n", "u_fabric_reset.stage_first"]
+reason = "the fabric reset is asserted asynchronously and released through qle_reset_synchronizer"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes a transfer when htrans[1] is high, so NONSEQ and SEQ are served alike and BUSY counts as IDLE, as the interface note states"
