@@ -134,14 +134,18 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose
 
-# Detailed routing stops after six rounds and leaves what it has not repaired
+# Detailed routing stops after round 6 and leaves what it has not repaired
 # to the sign-off report. A round of the top took 17 minutes on 14 threads
 # while tens of thousands of violations were left.
 export DETAILED_ROUTE_END_ITERATION = 6
 
-# Each round of antenna repair after detailed routing routes the top again,
-# six rounds each time, so the repair waits for the routed repair step.
+# The kit has no antenna rules and no diode cell, and each round of the
+# flow's antenna repair after detailed routing routes the top again, so it is
+# off.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# FILLER CELLS
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/top_fill.tcl
 
 # FINISHING
 # The partitions' own GDS hold the register files' empty layouts, so the merge
