@@ -181,15 +181,17 @@ that must show each case handled.
        routing overflowed by about 25,000.
      - high
      - The parser is fenced in the west strip for global placement, the
-       register block and the distributor take the north strip above the
-       first two banks, and each stream register has a narrow fence over the
-       band's height. The egress register stands above the west end of
-       ``u_stats``, so that no span of the stream needs repeaters, and each
-       stream fence is as narrow as the placement density allows, so that
-       its registers fill the band's height. Global routing then stays
-       between 830 and 1,100 of overflow, at the tops of the channels. Open
-       until the top routes clean.
-     - top global routing, runs/qle_top_pass6.rst and runs/qle_top_pass7.rst
+       register block and the distributor take a fence at the west end of the
+       north strip sized by their cells, and each stream register has a
+       narrow fence over the band's height. The egress register stands above
+       the west end of ``u_stats``, so that no span of the stream needs
+       repeaters. The band ends 20 um below the banks' north edges, which
+       leaves the channel tops to the banks' pins and the merge's queues.
+       Global routing then ends at 550 of overflow, and detailed routing
+       leaves 71 violations in the west strip. Open until the top routes
+       clean.
+     - top global and detailed routing, runs/qle_top_pass6.rst to
+       runs/qle_top_pass8.rst
 
 Budgets recomputed and found to hold, as estimates until trial synthesis
 because they rest on typical-only SRAM views and estimated cell counts: the

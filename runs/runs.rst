@@ -207,10 +207,29 @@ diagnosis and the fix of each.
      -
      - 13,335 placed, 14,911 after the tree
      - qle_top_pass7.rst, qle_top_place.png
+   * - qle_top eighth pass p15, register fence sized by its cells
+     - placement
+     - -848 at placement
+     - -181,547
+     - ideal clock
+     - 381 estimated
+     -
+     -
+     - qle_top_pass8.rst
+   * - qle_top eighth pass p16, stream band 20 um below the banks' north edges
+     - final, SIGNOFF FAIL
+     - -759 at placement, -1,689 at global route, -1,858 in sign-off
+     - -186,483 placed, -391,816 at global route, -433,345 in sign-off
+     - +10.0 in the flow's repair, 8,748 hold buffers; -290 in sign-off
+     - 28 estimated, 550 routed
+     - 71 router violations, 4 DRC markers, 6 shorts
+     - 13,462 placed, 14,998 final
+     - qle_top_pass8.rst, qle_top_final.png, signoff/qle_top.txt
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
 floorplan, pins and power grid and not to judge timing. The passes with the
 reworked parser are recorded together in ``qle_top_pass1.rst``, the sixth in
-``qle_top_pass6.rst`` and the seventh in ``qle_top_pass7.rst``. TNS of a repaired tree is the repair's sum over
+``qle_top_pass6.rst``, the seventh in ``qle_top_pass7.rst`` and the eighth,
+the top's first layout, in ``qle_top_pass8.rst``. TNS of a repaired tree is the repair's sum over
 endpoints.
