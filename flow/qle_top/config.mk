@@ -71,7 +71,7 @@ export STREAM_TRACK_SHARE = 50
 # the placer spreads its registers over the band's full height. At 50% the
 # registers filled only the upper 50 um of the 75 um band, and the stream's
 # M6 wires overflowed above the banks' north ends.
-export STREAM_UTILIZATION = 65
+export STREAM_UTILIZATION = 58
 
 # The band ends STREAM_CLEARANCE um below the banks' north edges, where the
 # banks' pins and the merge's result queues need the channel tops' tracks.
@@ -84,11 +84,12 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 
 # PLACEMENT
-# The parser fills its fence at 0.65. The timing-driven placer's buffers join
-# no group, and kept inside the parser's fence they piled up and were
-# legalized into dense diamonds that routing could not pass, so they are not
-# kept.
-export PLACE_DENSITY = 0.65
+# The parser fills its fence at 0.58. At 0.65 detailed routing took many of
+# its nets round the crowded M2 and M3, and sign-off read slews up to 1.8 ns
+# on them. The timing-driven placer's buffers join no group, and kept inside
+# the parser's fence they piled up and were legalized into dense diamonds
+# that routing could not pass, so they are not kept.
+export PLACE_DENSITY = 0.58
 export GPL_KEEP_OVERFLOW = 0
 
 # The placer's routability mode inflated the parser by 150 to 240% and spread
