@@ -187,9 +187,9 @@ that must show each case handled.
        the west end of ``u_stats``, so that no span of the stream needs
        repeaters. The band ends 20 um below the banks' north edges, which
        leaves the channel tops to the banks' pins and the merge's queues.
-       Global routing then ends at 550 of overflow, and detailed routing
-       leaves 71 violations in the west strip. Open until the top routes
-       clean.
+       At a placement density of 0.58, global routing ends at 13 of
+       overflow and detailed routing leaves 8 violations in the parser.
+       Open until the top routes clean.
      - top global and detailed routing, runs/qle_top_pass6.rst to
        runs/qle_top_pass8.rst
 

@@ -6,7 +6,7 @@ overflow at the tops of the channels and -174.5 ps of hold in the merge's
 queue for ``u_bank0``, part of which the first channel's keep-outs had
 pushed below the stream band. This pass makes room for the merge in the
 north strip, moves the band down from the channel tops and takes the top to
-its first layout. The netlist is still the fifth pass's synthesis (77,544
+its first layouts, p16 and then p17 with more room in the parser. The netlist is still the fifth pass's synthesis (77,544
 cells, 59,342 in the parser). Every run starts from it on the flow of
 commit b1f143b.
 
@@ -170,7 +170,8 @@ Sign-off of the first layout
 ----------------------------
 
 We ran ``signoff run signoff/qle_top.toml --record`` on the finished p16
-layout, 37 minutes with the top's patience of four. The first finish of
+layout, 37 minutes with the top's patience of four. Its output is
+``runs/signoff/qle_top_p16.txt``. The first finish of
 p16 had kept the filler cells out of the channel keep-outs, and the layout
 check found 386 n-wells of the stream registers without a tap. The
 keep-outs are now lifted before the fillers go in (``top_fill.tcl``), and
@@ -240,11 +241,117 @@ Detailed routing took those nets round the crowded M2 and M3 of the parser
 in its later rounds, so the fix is room in the parser's rows and not a
 repair of the routed nets alone.
 
+The parser at a lower density
+-----------------------------
+
+The slews of p16 pointed at the parser's rows, so run p17 repeats p16 with
+the placement density at 0.58 in place of 0.65, and the stream fences sized
+at the same 58%, so that they stay as narrow as the density allows. The
+channel keep-outs are lifted before the fillers from the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - p16
+     - p17
+   * - placement, WNS and TNS
+     - -759 ps, -186.5 ns
+     - -869 ps, -157.2 ns
+   * - cells and area placed
+     - 78,703, 13,462 um2
+     - 78,779, 13,475 um2
+   * - hold buffers after the tree
+     - 8,748
+     - 4,017
+   * - cells and area after the tree
+     - 90,309, 14,998 um2
+     - 89,480, 14,947 um2
+   * - global-route overflow after 5, 10, 15 and 20 rounds
+     - 8,489, 411, 253, 742
+     - 8,007, 102, 15, 14
+   * - final global-route overflow
+     - 550
+     - 13
+   * - setup and hold at global route
+     - -1,689 ps, -305.0 ps
+     - -1,074 ps, -44.7 ps
+   * - detailed-routing violations, rounds 0 to 6
+     - 58,284, 14,808, 12,201, 941, 210, 101, 71
+     - 48,913, 11,226, 8,819, 441, 89, 9, 8
+   * - detailed-routing time and peak memory
+     - 58 min on 14 threads, 43 GB
+     - 62 min on 12 threads, 42 GB
+
+The eight violations left in p17 lie in the parser, one of them a short on
+M3. Global routing of p17 took 18 minutes on eight threads.
+
+Sign-off of p17
+---------------
+
+The whole run on p17 took 35 minutes, and its output is
+``runs/signoff/qle_top.txt``. The verdict is SIGNOFF FAIL, with 22 checks
+passed, drc among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - p16
+     - p17
+   * - setup, func, SS
+     - -1,858 ps, 1,057 endpoints, -433 ns
+     - -1,245 ps, 1,560 endpoints, -387 ns, worst from the walker's
+       loop pointer into the resync table
+   * - hold, func, FF
+     - -290 ps, 2,650 endpoints
+     - -63 ps, 241 endpoints, between the stream registers
+   * - slew at SS
+     - 6,333 pins, up to 1.81 ns
+     - 5,355 pins, up to 1.85 ns, the worst on the stream's wires into
+       ``u_stream_channel3``
+   * - capacitance at SS
+     - 84 pins
+     - 66 pins, the stream registers' output inverters
+   * - clock slew at TT (limit 60 ps)
+     - 668 pins, up to 303 ps
+     - 721 pins, up to 279 ps
+   * - port skew at SS (limit 62.5 ps)
+     - 95 ps, 97 port registers
+     - 126 ps, 22 port registers
+   * - router violations
+     - 71
+     - 8, in the parser
+   * - shorts
+     - 6
+     - 1, VSS to a parser net on M3
+   * - drc markers judged
+     - 4
+     - 0
+   * - ir, VDD and VSS (limit 2%)
+     - 3.51%, 4.42%
+     - 3.51%, 4.42%
+   * - cells and cell area
+     - 90,300, 14,998 um2
+     - 89,471, 14,947 um2
+   * - SLVT share
+     - 9.4%
+     - 9.5%
+   * - power
+     - 123.1 mW
+     - 122.9 mW
+
+Room in the parser's rows cut the router's detours there, and the worst
+slews moved to the stream. Each stream register drives its wire across a
+bank from an inverter after the scan flop's inverted output, and the
+placement repair judged those 75 um wires with the platform's estimate.
+Sign-off reads up to 82 fF on them.
+
 Flat timing
 -----------
 
 ``make flat-timing`` linked the top's final netlist with the partitions'
-and read each level's sign-off parasitics.
+and read each level's sign-off parasitics, for p17.
 
 .. list-table::
    :header-rows: 1
@@ -255,45 +362,50 @@ and read each level's sign-off parasitics.
      - violating endpoints
      - worst partition crossing (ps)
    * - func, slow, setup
-     - -1,857.9
-     - -433.3
-     - 1,057
-     - -124.2
+     - -1,245.1
+     - -387.0
+     - 1,560
+     - -34.2
    * - func, fast, hold
-     - -289.9
-     - -256.0
-     - 2,803
-     - -11.3
+     - -63.4
+     - -4.0
+     - 267
+     - -18.4
    * - shift, slow, setup
-     - +792.2
+     - +873.1
      - 0
      - 0
-     - +6,573.9
+     - +6,589.3
    * - shift, fast, hold
-     - -289.9
-     - -256.0
-     - 2,803
-     - -11.3
+     - -63.4
+     - -4.0
+     - 267
+     - -18.4
 
-At the partition pins flat timing reads up to 250 ps worse than the top
-does against the partitions' views. The worst setup crossing is the core
-reset into ``u_bank3/rst_n`` (-124.2 ps flat, -46.4 ps on the views), the
-worst hold crossing a bank result into the merge's queue (-11.3 ps).
+At the partition pins flat timing reads up to 619 ps worse than the top
+does against the partitions' views. The worst setup crossing is
+``u_stats/upd_ready`` into the merge (-34.2 ps flat, +584.4 ps on the
+views), the worst hold crossing a bank result into the merge's queue
+(-18.4 ps). On p16 the same sessions read -1,857.9 ps of setup and
+-289.9 ps of hold, and the core reset into ``u_bank3/rst_n`` was the worst
+setup crossing at -124.2 ps.
 
 IR drop across levels
 ---------------------
 
 ``make ir-total`` adds each partition's own worst drop to the top's drop at
-the partition. Every bank fails both rails (VDD 3.19 to 3.25%, VSS 4.70 to
-4.75%, limit 3%), ``u_stats`` fails VDD at 4.01% and passes VSS at 2.97%.
-The top's own share is 2.9 to 4.4% over the partitions, so the top's grid
-down to the partitions' pins needs more metal.
+the partition. On p17 every bank fails both rails (VDD 3.18 to 3.25%, VSS
+4.70 to 4.75%, limit 3%), and ``u_stats`` fails VDD at 4.01% and passes VSS
+at 2.97%. The top's own drop at each partition is 2.8 to 4.4%, while the
+cells beside the banks see under 1%, so the joint between the top's M6
+straps and the partitions' M5 and M6 pins needs more metal and more cuts.
 
 Other checks on the final database
 ----------------------------------
 
 - The scan shift simulation passes on all eight chains of the final
-  netlist with the partitions' final netlists (``make scan-shift-qle_top``).
+  netlists of p16 and p17, each with the partitions' final netlists
+  (``make scan-shift-qle_top``).
 - Outline 522.70 x 172.37 um (3.03:1), four channels of 12.000 um, every
   port group on its edge (``make die-outline pin-sides-qle_top``).
 
@@ -302,8 +414,10 @@ What the next pass changes
 
 - The stream registers' clock gates need leaves of their own in their
   channels, and the top's tree needs building to the partitions' insertion
-  delay, so that hold and port skew close.
-- The parser needs more room in its rows, or less logic, before the router
-  stops taking its nets round the crowded layers.
-- The top's grid over the partitions needs wider or denser straps for the
-  IR budget.
+  delay, so that hold, clock slew and port skew close.
+- The stream's drivers need sizing for the wire that sign-off extracts
+  across a bank.
+- The parser misses setup by 1.2 ns in its RTL and is 59,342 cells, so the
+  walker and the resync table need rework before the top can close.
+- The top's grid needs more metal at the partitions' power pins for the IR
+  budget.

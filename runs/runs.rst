@@ -224,6 +224,15 @@ diagnosis and the fix of each.
      - 28 estimated, 550 routed
      - 71 router violations, 4 DRC markers, 6 shorts
      - 13,462 placed, 14,998 final
+     - qle_top_pass8.rst, signoff/qle_top_p16.txt
+   * - qle_top eighth pass p17, placement density 0.58
+     - final, SIGNOFF FAIL
+     - -869 at placement, -1,074 at global route, -1,245 in sign-off
+     - -157,178 placed, -350,579 at global route, -386,800 in sign-off
+     - +10.0 in the flow's repair, 4,017 hold buffers; -63 in sign-off
+     - 13 routed
+     - 8 router violations, 0 DRC markers, 1 short
+     - 13,475 placed, 14,947 final
      - qle_top_pass8.rst, qle_top_final.png, signoff/qle_top.txt
 
 The top's trial run is far from closure: the first parser alone is 88% of its
