@@ -178,13 +178,16 @@ module qle_parser (
     );
 
     // WALK LIMITS PIPELINE
-    logic       second_walk;
-    logic       second_final;
-    logic [7:0] second_end;
-    logic [6:0] second_search;
-    logic       third_walk;
-    logic       third_final;
-    logic [7:0] third_end;
+    logic          second_walk;
+    logic          second_final;
+    logic [7:0]    second_end;
+    logic [128:42] second_ahead;
+    logic [4:0]    second_cut_limit;
+    logic [10:0]   second_search_block;
+    logic [2:0]    second_search_offset;
+    logic          third_walk;
+    logic          third_final;
+    logic [7:0]    third_end;
 
     always_ff @(posedge core_clk) begin
         if (!rst_n) begin
@@ -199,9 +202,23 @@ module qle_parser (
     always_ff @(posedge core_clk) begin
         second_final  <= first_final;
         second_end    <= first_end;
-        second_search <= first_search;
         third_final   <= second_final;
         third_end     <= second_end;
+    end
+
+    // The payload end and the search start are also kept decoded, so that each
+    // record position reads a flop of its own instead of a compare against a
+    // widely loaded value. The cut limit is 8 when no position from 105 lies before
+    // the payload end, which includes a payload that goes on.
+    always_ff @(posedge core_clk) begin
+        for (int k = 42; k <= 128; k++) begin
+            second_ahead[k] <= first_end >= 8'(k);
+        end
+        second_cut_limit <= (first_final && (first_end >= 8'd106)) ? 5'(first_end - 8'd97) : 5'd8;
+        for (int b = 0; b < 11; b++) begin
+            second_search_block[b] <= first_search[6:3] == 4'(b + 5);
+        end
+        second_search_offset <= first_search[2:0];
     end
 
     // ======================================================================
@@ -260,26 +277,26 @@ module qle_parser (
     // ======================================================================
     // HEADER RECORDS
     // ======================================================================
-    logic [1039:0] records_header;
-    logic [191:0]  records_landing;
+    logic [1599:0] records_landing;
+    logic [39:0]   records_landing_go;
+    logic [207:0]  records_end_header;
     logic [6:0]    records_cut_capsule;
     logic [2:0]    records_strict_tail;
-    logic [197:0]  records_block_here;
-    logic [241:0]  records_block_after;
-    logic [21:0]   records_search;
+    logic [22:0]   records_search;
 
     qle_parser_records u_records (
-        .window      ({second_data, third_data[511:328]}),
-        .end_position(second_end),
-        .last        (second_final && second_walk),
-        .search_start(second_search),
-        .header      (records_header),
-        .landing     (records_landing),
-        .cut_capsule (records_cut_capsule),
-        .strict_tail (records_strict_tail),
-        .block_here  (records_block_here),
-        .block_after (records_block_after),
-        .search      (records_search)
+        .window       ({second_data, third_data[511:328]}),
+        .end_ahead    (second_ahead),
+        .cut_limit    (second_cut_limit),
+        .last         (second_final && second_walk),
+        .search_block (second_search_block),
+        .search_offset(second_search_offset),
+        .landing      (records_landing),
+        .landing_go   (records_landing_go),
+        .end_header   (records_end_header),
+        .cut_capsule  (records_cut_capsule),
+        .strict_tail  (records_strict_tail),
+        .search       (records_search)
     );
 
     // ======================================================================
@@ -299,7 +316,6 @@ module qle_parser (
     logic        found_evicted;
     logic        found_dropped;
 
-    logic        held_valid;
     logic        held_remove;
     logic [4:0]  held_index;
     logic [31:0] held_expected;
@@ -361,12 +377,11 @@ module qle_parser (
         .rst_n              (rst_n),
         .scan_en            (scan_en),
         .records_load       (second_valid),
-        .records_header     (records_header),
         .records_landing    (records_landing),
+        .records_landing_go (records_landing_go),
+        .records_end_header (records_end_header),
         .records_cut_capsule(records_cut_capsule),
         .records_strict_tail(records_strict_tail),
-        .records_block_here (records_block_here),
-        .records_block_after(records_block_after),
         .records_search     (records_search),
         .beat_valid         (third_valid),
         .beat_walk          (third_walk),
@@ -399,7 +414,6 @@ module qle_parser (
         .found_tail         (found_tail),
         .found_evicted      (found_evicted),
         .found_dropped      (found_dropped),
-        .held_valid         (held_valid),
         .held_remove        (held_remove),
         .held_index         (held_index),
         .held_expected      (held_expected),
@@ -487,7 +501,6 @@ module qle_parser (
         .commit_live        (commit_live),
         .commit_tail        (commit_tail),
         .commit_lane        (commit_lane),
-        .held_valid         (held_valid),
         .held_remove        (held_remove),
         .held_index         (held_index),
         .held_expected      (held_expected),

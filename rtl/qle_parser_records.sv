@@ -1,27 +1,31 @@
 // Header records at every window position and the strict-header search in blocks of eight positions.
 module qle_parser_records (
     input  logic [695:0]  window,          // window bytes 41 to 127
-    input  logic [7:0]    end_position,    // payload end, 128 while the payload goes on
+    input  logic [128:42] end_ahead,       // bit k: the payload goes on, or ends at or after position k
+    input  logic [4:0]    cut_limit,       // positions 105 to 96 + cut_limit lie before the payload end
     input  logic          last,            // the payload ends in this beat
-    input  logic [6:0]    search_start,
+    input  logic [10:0]   search_block,    // block 5 to 15 of the search start, one-hot
+    input  logic [2:0]    search_offset,   // search start within its block
 
-    output logic [1039:0] header,          // positions 41 to 120, 13 bits each
-    output logic [191:0]  landing,         // positions 41 to 104, 3 bits each
+    output logic [1599:0] landing,         // positions 41 to 104, 25 bits each
+    output logic [39:0]   landing_go,      // positions 41 to 80, the landing's next header is in the beat
+    output logic [207:0]  end_header,      // positions 105 to 120, 13 bits each
     output logic [6:0]    cut_capsule,     // positions 121 to 127
     output logic [2:0]    strict_tail,     // positions 118 to 120, before the payload end is applied
-    output logic [197:0]  block_here,      // blocks 5 to 15, 18 bits each
-    output logic [241:0]  block_after,     // blocks 5 to 15, 22 bits each
-    output logic [21:0]   search
+    output logic [22:0]   search
 );
 
     // Header record: [8:0] position + PLEN[7:0], [9] PLEN of 256 or more, [10] valid,
     // [11] capsule, [12] response.
-    // Landing: [0] complete in the payload, [1] at or past the payload end, [2] the
-    // next header is cut by the payload end.
+    // Landing record: [12:0] header record of the landing, [19:13] its position,
+    // [20] a valid header complete in the payload, [21] cut by the payload end,
+    // [22] at or past the payload end, [23] an invalid header, [24] the next header
+    // is cut by the payload end.
     // Block record: [8:0] next, [9] big, [10] response, [13:11] position in the block,
-    // [14] found, [15] complete, [16] cut by the payload end, [17] next header cut.
-    // Search record: as a block record with [17:11] the position, [18] found, and the
-    // three landing bits in [21:19].
+    // [14] found, [15] complete, [16] cut by the payload end, [17] next header cut,
+    // [18] next header at position 104 or before.
+    // Search record: as a block record with [17:11] the position, [18] found, the
+    // three landing bits in [21:19] and [22] the next header at 104 or before.
 
     // BYTE PREDICATES
     // Each predicate is formed for every window byte, and each header field reads
@@ -58,9 +62,11 @@ module qle_parser_records (
     end
 
     // POSITION RECORDS
+    logic [12:0] header [80];
     logic [79:0] strict_raw;
-    logic [2:0]  landing_bits [80];
+    logic [2:0]  landing_bits [80];   // bit 0 only at positions 41 to 104
     logic [79:0] strict_effective;
+    logic [79:0] next_inside;         // the next header starts at position 104 or before
 
     for (genvar j = 0; j < 80; j++) begin : g_position
         localparam int POSITION = 41 + j;
@@ -91,18 +97,20 @@ module qle_parser_records (
                            || (zero[j + 5] && (data[POSITION + 4] == (data[POSITION + 1][0] ? 8'd76 : 8'd72))));
 
         assign strict_raw[j] = response || command;
-        assign strict_effective[j] = strict_raw[j]
-                                  && (!last || ({1'b0, 8'(POSITION)} + 9'd8 <= {1'b0, end_position}));
-        assign header[13*j +: 13] = {kind_response[j], kind_command[j] || kind_response[j], valid, big, next};
+        assign strict_effective[j] = strict_raw[j] && end_ahead[POSITION + 8];
+        assign header[j] = {kind_response[j], kind_command[j] || kind_response[j], valid, big, next};
+        assign next_inside[j] = !big && (next <= 9'd104);
 
         // landing bits
-        assign landing_bits[j][0] = !last || ({1'b0, 8'(POSITION)} + 9'd24 <= {1'b0, end_position});
-        assign landing_bits[j][1] = last && (8'(POSITION) >= end_position);
-        assign landing_bits[j][2] = last && !big && (next >= 9'd105) && (next < {1'b0, end_position});
+        if (POSITION <= 104) begin : g_inside
+            assign landing_bits[j][0] = end_ahead[POSITION + 24];
+        end
+        assign landing_bits[j][1] = !end_ahead[POSITION + 1];
+        assign landing_bits[j][2] = !big && (next[8:5] == 4'd3) && (next[4:0] >= 5'd9) && (next[4:0] <= cut_limit);
     end
 
-    for (genvar j = 0; j < 64; j++) begin : g_landing
-        assign landing[3*j +: 3] = landing_bits[j];
+    for (genvar j = 0; j < 16; j++) begin : g_end_header
+        assign end_header[13*j +: 13] = header[64 + j];
     end
 
     for (genvar j = 0; j < 7; j++) begin : g_cut_capsule
@@ -115,78 +123,102 @@ module qle_parser_records (
     // In a beat where the payload goes on, one past position 104 is found again in
     // the next beat, and has neither.
     function automatic logic [1:0] search_class(input int position);
-        logic complete;
-        if (last) begin
-            complete = {1'b0, 8'(position)} + 9'd24 <= {1'b0, end_position};
-            return {!complete, complete};
+        if (position <= 104) begin
+            return {!landing_bits[position - 41][0], landing_bits[position - 41][0]};
         end
-        return {1'b0, position <= 104};
+        return {last, 1'b0};
     endfunction
 
     // BLOCK RECORDS
     // Strict headers are at least eight bytes apart, so a block of eight positions
     // holds at most one and its record is a plain OR.
-    logic [17:0] here [11];
-    logic [21:0] here_full [11];
+    logic [18:0] here [11];
+    logic [22:0] here_full [11];
 
     always_comb begin
         for (int b = 0; b < 11; b++) begin
             here[b] = '0;
             for (int q = 8 * (b + 5); q < 8 * (b + 6); q++) begin
                 if ((q >= 41) && (q <= 120)) begin
-                    here[b] = here[b] | ({18{strict_effective[q - 41]}}
-                                         & {landing_bits[q - 41][2], search_class(q), 1'b1, 3'(q),
-                                            header[13*(q - 41) + 12], header[13*(q - 41) +: 10]});
+                    here[b] = here[b] | ({19{strict_effective[q - 41]}}
+                                         & {next_inside[q - 41], landing_bits[q - 41][2], search_class(q), 1'b1,
+                                            3'(q), header[q - 41][12], header[q - 41][9:0]});
                 end
             end
-            here_full[b] = {here[b][17:15], here[b][14], 4'(b + 5), here[b][13:0]};
+            here_full[b] = {here[b][18:15], here[b][14], {4{here[b][14]}} & 4'(b + 5), here[b][13:0]};
         end
     end
 
-    // First found block after each block, in groups of four blocks.
-    logic [21:0] after [11];
-    logic [21:0] group_first [3];
+    // First found block after each block, by a suffix scan that doubles its span
+    // in each of four steps. A block record without a find is all zero, so a span
+    // without one ends as zero.
+    logic [22:0] after [11];
 
     always_comb begin
-        for (int g = 0; g < 3; g++) begin
-            group_first[g] = '0;
-            for (int b = 4 * g + 3; b >= 4 * g; b--) begin
-                if ((b < 11) && here_full[b][18]) begin
-                    group_first[g] = here_full[b];
+        logic [22:0] span [11];
+        logic [22:0] wider [11];
+
+        span = here_full;
+        for (int step = 1; step < 11; step = 2 * step) begin
+            for (int b = 0; b < 11; b++) begin
+                wider[b] = span[b];
+                if ((b + step < 11) && !span[b][18]) begin
+                    wider[b] = span[b + step];
                 end
             end
+            span = wider;
         end
-        for (int b = 0; b < 11; b++) begin
-            after[b] = '0;
-            for (int g = 2; g >= 0; g--) begin
-                if ((g > b / 4) && group_first[g][18]) begin
-                    after[b] = group_first[g];
-                end
-            end
-            for (int c = 4 * (b / 4) + 3; c > b; c--) begin
-                if ((c < 11) && here_full[c][18]) begin
-                    after[b] = here_full[c];
-                end
-            end
+        for (int b = 0; b < 10; b++) begin
+            after[b] = span[b + 1];
         end
+        after[10] = '0;
     end
 
-    for (genvar b = 0; b < 11; b++) begin : g_block
-        assign block_here[18*b +: 18]  = here[b];
-        assign block_after[22*b +: 22] = after[b];
+    // LANDING RECORDS
+    // A hop that reaches a position lands on the header there if it is valid, else
+    // on the strict header that the search finds from there.
+    always_comb begin
+        for (int j = 0; j < 64; j++) begin
+            logic [22:0] found;
+            logic        later;
+            logic [24:0] record;
+            logic        go;
+
+            later = here[(41 + j) / 8 - 5][14] && (here[(41 + j) / 8 - 5][13:11] > 3'((41 + j) % 8));
+            found = later ? here_full[(41 + j) / 8 - 5] : after[(41 + j) / 8 - 5];
+
+            record = {landing_bits[j][2], 4'b0000, 7'(41 + j), header[j]};
+            go     = 1'b0;
+            if (landing_bits[j][0] && header[j][10]) begin
+                record[20] = 1'b1;
+                go         = next_inside[j];
+            end else if (landing_bits[j][1]) begin
+                record[22] = 1'b1;
+            end else if (!landing_bits[j][0]) begin
+                record[21] = 1'b1;
+            end else begin
+                record[23]    = 1'b1;
+                record[20]    = found[18] && found[19];
+                record[21]    = found[18] && found[20];
+                record[24]    = found[21];
+                record[19:13] = found[17:11];
+                record[12:0]  = {found[10], 2'b11, found[9:0]};
+                go            = found[18] && found[19] && found[22];
+            end
+            landing[25*j +: 25] = record;
+            if (j < 40) begin
+                landing_go[j] = go;
+            end
+        end
     end
 
     // SEARCH FROM THE START POSITION
-    logic [3:0] start_block;
-
-    assign start_block = search_start[6:3] - 4'd5;
-
     always_comb begin
         search = '0;
         for (int b = 0; b < 11; b++) begin
-            if (start_block == 4'(b)) begin
-                search = (here[b][14] && (here[b][13:11] >= search_start[2:0])) ? here_full[b] : after[b];
-            end
+            logic [22:0] choice;
+            choice = (here[b][14] && (here[b][13:11] >= search_offset)) ? here_full[b] : after[b];
+            search = search | ({23{search_block[b]}} & choice);
         end
     end
 

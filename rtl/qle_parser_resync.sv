@@ -43,7 +43,6 @@ module qle_parser_resync (
     input  logic [1:0]   commit_lane,
 
     // commit held for one cycle while the table takes it
-    output logic         held_valid,
     output logic         held_remove,
     output logic [4:0]   held_index,          // entry the held commit writes
     output logic [31:0]  held_expected,
@@ -75,6 +74,7 @@ module qle_parser_resync (
 );
 
     // HELD COMMIT
+    logic        held_valid;
     logic        held_clock;
     logic [1:0]  held_lane;
     logic        held_hit;

@@ -6,13 +6,12 @@ module qle_parser_walker (
 
     // records of the beat in stage 2
     input  logic          records_load,
-    input  logic [1039:0] records_header,
-    input  logic [191:0]  records_landing,
+    input  logic [1599:0] records_landing,
+    input  logic [39:0]   records_landing_go,
+    input  logic [207:0]  records_end_header,
     input  logic [6:0]    records_cut_capsule,
     input  logic [2:0]    records_strict_tail,
-    input  logic [197:0]  records_block_here,
-    input  logic [241:0]  records_block_after,
-    input  logic [21:0]   records_search,
+    input  logic [22:0]   records_search,
 
     // beat in stage 3
     input  logic          beat_valid,
@@ -54,7 +53,6 @@ module qle_parser_walker (
     input  logic          found_dropped,       // the commit written this cycle takes the found slot
 
     // commit written this cycle
-    input  logic          held_valid,
     input  logic          held_remove,
     input  logic [4:0]    held_index,
     input  logic [31:0]   held_expected,
@@ -121,13 +119,12 @@ module qle_parser_walker (
 
     // RECORD REGISTERS
     logic        records_clock;
-    logic [12:0] header [80];         // positions 41 to 120
+    logic [24:0] landing [64];        // positions 41 to 104
+    logic [39:0] landing_go;          // positions 41 to 80
+    logic [12:0] end_header [16];     // positions 105 to 120
     logic [6:0]  cut_capsule;
     logic [2:0]  strict_tail;
-    logic [2:0]  landing [64];         // positions 41 to 104
-    logic [17:0] here [11];
-    logic [21:0] after [11];
-    logic [21:0] search;
+    logic [22:0] search;
 
     qle_clock_gate u_records_gate (
         .clock      (core_clk),
@@ -137,16 +134,13 @@ module qle_parser_walker (
     );
 
     always_ff @(posedge records_clock) begin
-        for (int p = 0; p < 80; p++) begin
-            header[p] <= records_header[13*p +: 13];
-        end
         for (int p = 0; p < 64; p++) begin
-            landing[p] <= records_landing[3*p +: 3];
+            landing[p] <= records_landing[25*p +: 25];
         end
-        for (int b = 0; b < 11; b++) begin
-            here[b]  <= records_block_here[18*b +: 18];
-            after[b] <= records_block_after[22*b +: 22];
+        for (int p = 0; p < 16; p++) begin
+            end_header[p] <= records_end_header[13*p +: 13];
         end
+        landing_go  <= records_landing_go;
         cut_capsule <= records_cut_capsule;
         strict_tail <= records_strict_tail;
         search      <= records_search;
@@ -171,14 +165,15 @@ module qle_parser_walker (
     logic [1:0]  state_slot;
     logic [55:0] state_tail;
 
-    // The bypass compares the connections a cycle ahead, off the held_valid path.
-    logic held_match;
-
+    // The bypass is decided a cycle ahead from the commit, which the table holds in
+    // this cycle.
     always_ff @(posedge core_clk) begin
-        held_match <= commit_connection == (lookup_valid ? lookup_connection : token_connection);
+        if (!rst_n) begin
+            bypass <= 1'b0;
+        end else begin
+            bypass <= commit_valid && (commit_connection == (lookup_valid ? lookup_connection : token_connection));
+        end
     end
-
-    assign bypass = held_valid && held_match;
 
     always_comb begin
         if (bypass) begin
@@ -374,7 +369,7 @@ module qle_parser_walker (
         for (int q = 54; q < 64; q++) begin
             if (short_cut_position == 8'(q)) begin
                 if (q <= 56) begin
-                    short_cut_record = header[q + 64 - 41];
+                    short_cut_record = end_header[q + 64 - 105];
                 end else begin
                     short_cut_record[11] = cut_capsule[q + 64 - 121];
                 end
@@ -397,6 +392,15 @@ module qle_parser_walker (
         end
     end
 
+    // Bits 6 to 0 of a position as two one-hot groups, [23:8] and [7:0].
+    function automatic logic [23:0] split_hot(input logic [6:0] position);
+        logic [23:0] hot;
+        hot = '0;
+        hot[8 + 32'(position[6:3])] = 1'b1;
+        hot[32'(position[2:0])]     = 1'b1;
+        return hot;
+    endfunction
+
     // ======================================================================
     // WALK STATE
     // ======================================================================
@@ -408,6 +412,7 @@ module qle_parser_walker (
     logic        loop_walked;
     logic [2:0]  loop_mode;
     logic [23:0] loop_pointer;
+    logic [23:0] loop_split;         // loop_pointer[6:3] and [2:0], each one-hot
     logic        loop_virtual;       // saved header completes in a later beat of this segment
     logic        loop_virtual_event;
     logic [7:0]  loop_virtual_position;
@@ -434,239 +439,239 @@ module qle_parser_walker (
     // ======================================================================
     // LANDING RECORDS
     // ======================================================================
-    // Where a hop that reaches each position lands: the header there if it is valid,
-    // else the strict header that the search finds. Positions up to 80 also carry
-    // the next position as two one-hot parts, so that a hop reaches the next one
-    // through a single AND.
-    logic [63:0] record_land;
-    logic [63:0] record_cut;
-    logic [63:0] record_beyond;
-    logic [63:0] record_invalid;
-    logic [63:0] record_exit_cut;       // the landing's next header is cut by the payload end
-    logic [6:0]  record_position [64];
-    logic [12:0] record_header [64];    // header fields of the landing or cut header
-    logic [5:0]  record_high [40];      // next position bits 6:3, from block 8
-    logic [7:0]  record_low [40];       // next position bits 2:0
+    // The landing at every position and the rest of the chain after it are formed
+    // from the records alone, so the walk position only selects among them. A hop
+    // from position j reaches position j + 24 or later, because every valid header
+    // has a PLEN of at least 24.
+    logic [63:0] record_go;
+    logic [39:0] record_go_twice;     // the landing after the next hop goes on as well
+    logic [63:0] record_target [40];  // one-hot next position of a landing that goes on
+    logic [24:0] record_after [40];   // landing after the next hop, positions 65 to 80
 
     always_comb begin
-        for (int j = 0; j < 64; j++) begin
-            logic [12:0] own;
-            logic [17:0] block_here;
-            logic [21:0] found;
-            logic        later;
+        record_go = '0;
+        for (int j = 0; j < 40; j++) begin
+            logic [5:0] high;
+            logic [7:0] low;
 
-            own        = header[j];
-            block_here = here[(41 + j) / 8 - 5];
-            later      = block_here[14] && (block_here[13:11] > 3'((41 + j) % 8));
-            found      = later ? {block_here[17:15], 1'b1, 4'((41 + j) / 8), block_here[13:0]}
-                               : after[(41 + j) / 8 - 5];
-
-            record_land[j]        = 1'b0;
-            record_cut[j]         = 1'b0;
-            record_beyond[j]      = 1'b0;
-            record_invalid[j]     = 1'b0;
-            record_exit_cut[j]    = landing[j][2];
-            record_position[j]    = 7'(41 + j);
-            record_header[j]      = own;
-            if (landing[j][0] && own[10]) begin
-                record_land[j] = 1'b1;
-            end else if (landing[j][1]) begin
-                record_beyond[j] = 1'b1;
-            end else if (!landing[j][0]) begin
-                record_cut[j] = 1'b1;
-            end else begin
-                record_invalid[j]     = 1'b1;
-                record_land[j]        = found[18] && found[19];
-                record_cut[j]         = found[18] && found[20];
-                record_exit_cut[j]    = found[21];
-                record_position[j]    = found[17:11];
-                record_header[j]      = {found[10], 2'b11, found[9:0]};
+            record_go[j] = landing_go[j];
+            for (int h = 0; h < 6; h++) begin
+                high[h] = landing[j][6:3] == 4'(h + 8);
+            end
+            for (int l = 0; l < 8; l++) begin
+                low[l] = landing[j][2:0] == 3'(l);
+            end
+            record_target[j] = '0;
+            for (int i = j + 24; i < 64; i++) begin
+                record_target[j][i] = record_go[j] && high[(41 + i) / 8 - 8] && low[(41 + i) % 8];
             end
         end
         for (int j = 0; j < 40; j++) begin
-            logic go;
-            go             = record_land[j] && !record_header[j][9] && (record_header[j][8:0] <= 9'd104);
-            record_high[j] = '0;
-            record_low[j]  = '0;
-            for (int h = 0; h < 6; h++) begin
-                record_high[j][h] = go && (record_header[j][6:3] == 4'(h + 8));
-            end
-            for (int l = 0; l < 8; l++) begin
-                record_low[j][l] = record_header[j][2:0] == 3'(l);
+            record_after[j]    = '0;
+            record_go_twice[j] = 1'b0;
+            for (int i = j + 24; i < 64; i++) begin
+                record_after[j]    = record_after[j] | ({25{record_target[j][i]}} & landing[i]);
+                record_go_twice[j] = record_go_twice[j] || (record_target[j][i] && record_go[i]);
             end
         end
     end
 
-    // Landing of a search that enters the beat.
-    logic search_go;
+    // Landing of a search that enters the beat, in the same form.
+    logic [24:0] search_record;
+    logic        search_go;
+    logic [63:0] search_target;
 
-    assign search_go = search[18] && search[19] && !search[9] && (search[8:0] <= 9'd104);
+    assign search_record = {search[21], 2'b00, search[18] && search[20], search[18] && search[19],
+                            search[17:11], search[10], 2'b11, search[9:0]};
+    assign search_go     = search[18] && search[19] && search[22];
+
+    always_comb begin
+        search_target = '0;
+        for (int i = 24; i < 64; i++) begin
+            search_target[i] = search_go && (search[6:0] == 7'(41 + i));
+        end
+    end
 
     // CHAIN
-    logic [63:0] hot [3];
+    // The first hop is the walk position or the search, the second one the next
+    // position of the first landing, and the third one is found from the second hop
+    // through record_after.
+    logic        walk_header;
+    logic        walk_search;
+    logic [63:0] first_hot;
+    logic [63:0] second_hot;
+    logic [24:0] hop_record [3];
+    logic [22:0] chain_record;        // landing of the last hop
     logic        hop_active [3];
-    logic        hop_search [3];
     logic        hop_invalid [3];
     logic        hop_land [3];        // a valid header at land_position
     logic [6:0]  land_position [3];
     logic        land_response [3];
     logic        land_capsule [3];
-    logic [8:0]  land_next [3];
-    logic        land_big [3];
-    logic        hop_cut [3];
-    logic [12:0] hop_cut_record [3];
-    logic        hop_beyond [3];
-    logic        land_exit_cut [3];
 
+    assign walk_header = walk_active && (loop_mode == MODE_HEADER) && (loop_pointer[23:7] == 17'd0)
+                      && (loop_pointer[6:0] <= 7'd104);
+    assign walk_search = walk_active && (loop_mode == MODE_SEARCH);
+
+    // The walk position arrives decoded. The landings are selected by the mode alone,
+    // and the walk and range checks enter only through the hop activity.
     always_comb begin
-        for (int k = 0; k < 3; k++) begin
-            hot[k]        = '0;
-            hop_active[k] = 1'b0;
-            hop_search[k] = 1'b0;
+        logic [63:24] reached;
+        logic [24:0]  first_landing;
+        logic         first_go;
+        logic         first_go_twice;
+
+        for (int j = 0; j < 64; j++) begin
+            first_hot[j] = loop_split[8 + (41 + j) / 8] && loop_split[(41 + j) % 8];
+        end
+        for (int i = 24; i < 64; i++) begin
+            reached[i] = 1'b0;
+            for (int j = 0; j <= i - 24; j++) begin
+                reached[i] = reached[i] || (first_hot[j] && record_target[j][i]);
+            end
+            second_hot[i] = (loop_mode == MODE_SEARCH) ? search_target[i] : reached[i];
+        end
+        second_hot[23:0] = '0;
+
+        first_landing  = '0;
+        first_go       = 1'b0;
+        first_go_twice = 1'b0;
+        for (int j = 0; j < 64; j++) begin
+            first_landing  = first_landing | ({25{first_hot[j]}} & landing[j]);
+            first_go       = first_go || (first_hot[j] && record_go[j]);
+            if (j < 40) begin
+                first_go_twice = first_go_twice || (first_hot[j] && record_go_twice[j]);
+            end
+        end
+        hop_record[0] = (loop_mode == MODE_SEARCH) ? search_record : first_landing;
+        hop_record[1] = '0;
+        hop_record[2] = '0;
+        for (int i = 24; i < 64; i++) begin
+            hop_record[1] = hop_record[1] | ({25{second_hot[i]}} & landing[i]);
+            if (i < 40) begin
+                hop_record[2] = hop_record[2] | ({25{second_hot[i]}} & record_after[i]);
+            end
         end
 
-        // first hop
-        if (walk_active && (loop_mode == MODE_HEADER) && (loop_pointer[23:7] == 17'd0)
-            && (loop_pointer[6:0] <= 7'd104)) begin
-            hop_active[0] = 1'b1;
-            for (int p = 0; p < 64; p++) begin
-                hot[0][p] = (loop_pointer[6:0] == 7'(41 + p));
-            end
-        end else if (walk_active && (loop_mode == MODE_SEARCH)) begin
-            hop_active[0] = 1'b1;
-            hop_search[0] = 1'b1;
-        end
-
+        // Each hop's activity comes from the first hop, ahead of its landing.
+        hop_active[0] = walk_header || walk_search;
+        hop_active[1] = (walk_header && first_go) || (walk_search && search_go);
+        hop_active[2] = (walk_header && first_go_twice)
+                     || (walk_search && |(search_target[39:24] & record_go[39:24]));
         for (int k = 0; k < 3; k++) begin
-            logic        land;
-            logic        cut;
-            logic        beyond;
-            logic        invalid;
-            logic        exit_cut;
-            logic [6:0]  position;
-            logic [12:0] fields;
-            logic [5:0]  high;
-            logic [7:0]  low;
-
-            land     = 1'b0;
-            cut      = 1'b0;
-            beyond   = 1'b0;
-            invalid  = 1'b0;
-            exit_cut    = 1'b0;
-            position = '0;
-            fields   = '0;
-            high     = '0;
-            low      = '0;
-            for (int p = 24 * k; p < 64; p++) begin
-                land     = land | (hot[k][p] && record_land[p]);
-                cut      = cut | (hot[k][p] && record_cut[p]);
-                beyond   = beyond | (hot[k][p] && record_beyond[p]);
-                invalid  = invalid | (hot[k][p] && record_invalid[p]);
-                exit_cut    = exit_cut | (hot[k][p] && record_exit_cut[p]);
-
-                position = position | ({7{hot[k][p]}} & record_position[p]);
-                fields   = fields | ({13{hot[k][p]}} & record_header[p]);
-                if (p < 40) begin
-                    high = high | ({6{hot[k][p]}} & record_high[p]);
-                    low  = low | ({8{hot[k][p]}} & record_low[p]);
-                end
-            end
-            if (hop_search[k]) begin
-                land        = search[18] && search[19];
-                cut         = search[18] && search[20];
-                exit_cut    = search[21];
-
-                position = search[17:11];
-                fields   = {search[10], 2'b11, search[9:0]};
-                for (int h = 0; h < 6; h++) begin
-                    high[h] = search_go && (search[6:3] == 4'(h + 8));
-                end
-                for (int l = 0; l < 8; l++) begin
-                    low[l] = search[2:0] == 3'(l);
-                end
-            end
-
-            hop_invalid[k]    = hop_active[k] && invalid;
-            hop_land[k]       = hop_active[k] && land;
-            hop_cut[k]        = hop_active[k] && cut;
-            hop_beyond[k]     = hop_active[k] && beyond;
-            land_position[k]  = position;
-            land_response[k]  = fields[12];
-            land_capsule[k]   = fields[11];
-            land_next[k]      = fields[8:0];
-            land_big[k]       = fields[9];
-            hop_cut_record[k] = fields;
-            land_exit_cut[k]    = exit_cut;
-
-            // next hop
-            if (k < 2) begin
-                for (int p = 24 * (k + 1); p < 64; p++) begin
-                    hot[k + 1][p] = hop_active[k] && high[(41 + p) / 8 - 8] && low[(41 + p) % 8];
-                end
-                hop_active[k + 1] = |hot[k + 1];
-            end
+            hop_land[k]      = hop_active[k] && hop_record[k][20];
+            hop_invalid[k]   = hop_active[k] && hop_record[k][23];
+            land_position[k] = hop_record[k][19:13];
+            land_response[k] = hop_record[k][12];
+            land_capsule[k]  = hop_record[k][11];
         end
     end
 
     // CHAIN END
+    // The segment end fields are formed from each hop's landing and then selected by
+    // the hop activity, which is known ahead of the landings.
     logic        chain_search_found;
     logic        chain_cut;
-    logic [6:0]  chain_cut_position;
     logic [12:0] chain_cut_record;
     logic        chain_beyond;
-    logic [6:0]  chain_beyond_position;
     logic        chain_far;
-    logic [6:0]  chain_far_position;
     logic        chain_pointer;
-    logic [23:0] chain_pointer_value;
+    logic [8:0]  chain_pointer_value;  // low bits of the next header position
+    logic [23:0] chain_step;           // walk position in the next beat
+    logic [6:0]  chain_position;       // last landing
     logic [1:0]  chain_invalid;
-    logic        chain_exit_cut;       // the header after the last landing is cut by the payload end
-    logic [4:0]  chain_cut_count;
-    logic [4:0]  chain_cut_copy;
-    logic [4:0]  chain_pointer_count;
-    logic [4:0]  chain_pointer_copy;
+
+    logic [23:0] far_pointer;
+    logic        exit_cut;             // a cut header after the last landing
+    logic        exit_copy;            // its fields come from the copy of the end records
+    logic [6:0]  exit_cut_position;
+    logic [4:0]  exit_cut_count;
+    logic [4:0]  exit_copy_index;
+    logic        exit_copy_response;   // response bytes reach the window only up to position 107
+
+    logic        hop_exit_cut [3];
+    logic        hop_exit_copy [3];
+    logic [6:0]  hop_exit_position [3];
+    logic [4:0]  hop_exit_count [3];
+    logic [4:0]  hop_exit_index [3];
+    logic        hop_exit_response [3];
+    logic [23:0] hop_step [3];
+    logic [23:0] hop_split [3];
+    logic [23:0] chain_split;
+
+    // A header walk whose position lies past the beat ends at a cut header when the
+    // position is still inside the payload.
+    logic idle_copy;
+
+    assign idle_copy = (loop_mode == MODE_HEADER) && beat_final && (loop_pointer[23:7] == 17'd0)
+                    && ({1'b0, loop_pointer[6:0]} < beat_end);
+
+    assign chain_search_found = walk_search && search[18] && (search[19] || search[20]);
+    assign chain_invalid      = 2'(hop_invalid[0]) + 2'(hop_invalid[1]) + 2'(hop_invalid[2]);
+    assign far_pointer        = loop_pointer + {far_high, 8'd0};
 
     always_comb begin
-        chain_exit_cut        = 1'b0;
-        chain_search_found    = hop_search[0] && (hop_land[0] || hop_cut[0]);
-        chain_cut             = 1'b0;
-        chain_cut_position    = '0;
-        chain_cut_record      = '0;
-        chain_beyond          = 1'b0;
-        chain_beyond_position = '0;
-        chain_far             = 1'b0;
-        chain_far_position    = '0;
-        chain_pointer         = 1'b0;
-        chain_pointer_value   = loop_pointer;
-        chain_invalid         = 2'd0;
-        // The cut counts and copy indices are formed for each hop before the select.
-        chain_cut_count       = 5'(beat_end);
-        chain_cut_copy        = 5'(7'd0 - 7'd105);
-        chain_pointer_count   = 5'(beat_end - {1'b0, loop_pointer[6:0]});
-        chain_pointer_copy    = 5'(loop_pointer[6:0] - 7'd105);
         for (int k = 0; k < 3; k++) begin
-            chain_invalid = chain_invalid + {1'b0, hop_invalid[k]};
-            if (hop_active[k] && !((k < 2) && hop_active[k + 1])) begin
-                chain_cut             = hop_cut[k];
-                chain_cut_position    = land_position[k];
-                chain_cut_record      = hop_cut_record[k];
-                chain_beyond          = hop_beyond[k];
-                chain_beyond_position = land_position[k];
-                chain_far             = hop_land[k] && land_big[k];
-                chain_far_position    = land_position[k];
-                chain_pointer         = hop_land[k] && !land_big[k];
-                chain_pointer_value   = {15'd0, land_next[k]};
-                chain_exit_cut        = hop_land[k] && land_exit_cut[k];
-                chain_cut_count       = 5'(beat_end - {1'b0, land_position[k]});
-                chain_cut_copy        = 5'(land_position[k] - 7'd105);
-                chain_pointer_count   = 5'(beat_end - {1'b0, land_next[k][6:0]});
-                chain_pointer_copy    = 5'(land_next[k][6:0] - 7'd105);
+            hop_exit_copy[k]     = hop_record[k][20] && !hop_record[k][9] && hop_record[k][24];
+            hop_exit_cut[k]      = hop_record[k][21] || hop_exit_copy[k];
+            hop_exit_position[k] = hop_exit_copy[k] ? hop_record[k][6:0] : hop_record[k][19:13];
+            hop_exit_count[k]    = hop_exit_copy[k] ? 5'(beat_end - {1'b0, hop_record[k][6:0]})
+                                                    : 5'(beat_end - {1'b0, hop_record[k][19:13]});
+            hop_exit_index[k]    = hop_exit_copy[k] ? 5'(hop_record[k][6:0] - 7'd105)
+                                                    : 5'(hop_record[k][19:13] - 7'd105);
+            hop_exit_response[k] = 1'b0;
+            for (int q = 105; q < 108; q++) begin
+                if (hop_record[k][6:0] == 7'(q)) begin
+                    hop_exit_response[k] = end_header[q - 105][12];
+                end
             end
+            hop_step[k]  = {15'd0, hop_record[k][8:0]} - 24'd64;
+            hop_split[k] = split_hot(hop_step[k][6:0]);
         end
+    end
+
+    always_comb begin
+        logic [1:0] last;
+
+        last = hop_active[2] ? 2'd2 : (hop_active[1] ? 2'd1 : 2'd0);
+        chain_record       = hop_record[last][22:0];
+        chain_step         = hop_step[last];
+        chain_split        = hop_split[last];
+        exit_cut           = hop_exit_cut[last];
+        exit_copy          = hop_exit_copy[last];
+        exit_cut_position  = hop_exit_position[last];
+        exit_cut_count     = hop_exit_count[last];
+        exit_copy_index    = hop_exit_index[last];
+        exit_copy_response = hop_exit_response[last];
+
+        chain_cut           = chain_record[21];
+        chain_cut_record    = chain_record[12:0];
+        chain_beyond        = chain_record[22];
+        chain_far           = chain_record[20] && chain_record[9];
+        chain_pointer       = chain_record[20] && !chain_record[9];
+        chain_pointer_value = chain_record[8:0];
+        chain_position      = chain_record[19:13];
+
+        // Without a hop the walk position lies past the beat.
         if (!hop_active[0]) begin
-            chain_pointer     = (loop_mode == MODE_HEADER);
-            chain_exit_cut    = (loop_mode == MODE_HEADER) && beat_final && (loop_pointer[23:7] == 17'd0)
-                             && ({1'b0, loop_pointer[6:0]} < beat_end);
+            chain_cut           = 1'b0;
+            chain_beyond        = 1'b0;
+            chain_far           = 1'b0;
+            chain_pointer       = (loop_mode == MODE_HEADER);
+            chain_pointer_value = loop_pointer[8:0];
+            chain_step          = loop_pointer - 24'd64;
+            chain_split         = split_hot(chain_step[6:0]);
+            exit_copy           = idle_copy;
+            exit_cut            = exit_copy;
+            exit_cut_position   = loop_pointer[6:0];
+            exit_cut_count      = 5'(beat_end - {1'b0, loop_pointer[6:0]});
+            exit_copy_index     = 5'(loop_pointer[6:0] - 7'd105);
+            exit_copy_response  = 1'b0;
+            for (int q = 105; q < 108; q++) begin
+                if (loop_pointer[6:0] == 7'(q)) begin
+                    exit_copy_response = end_header[q - 105][12];
+                end
+            end
         end
     end
 
@@ -675,41 +680,6 @@ module qle_parser_walker (
     // ======================================================================
     // A cut header after the last hop lies at window positions 105 to 127. Its fields
     // are taken from a copy of those records in the next cycle, off the chain path.
-    logic [23:0] far_pointer;
-    logic        exit_cut;
-    logic        exit_copy;
-    logic [6:0]  exit_cut_position;
-    logic [4:0]  exit_cut_count;
-    logic [4:0]  exit_copy_index;
-
-    assign far_pointer = loop_pointer + {far_high, 8'd0};
-
-    always_comb begin
-        exit_cut          = chain_cut;
-        exit_copy         = 1'b0;
-        exit_cut_position = chain_cut_position;
-        exit_cut_count    = chain_cut_count;
-        exit_copy_index   = chain_cut_copy;
-        if (chain_pointer && chain_exit_cut) begin
-            exit_cut          = 1'b1;
-            exit_copy         = 1'b1;
-            exit_cut_position = chain_pointer_value[6:0];
-            exit_cut_count    = chain_pointer_count;
-            exit_copy_index   = chain_pointer_copy;
-        end
-    end
-
-    // Response event bytes of a cut header reach the window only from position 107 down.
-    logic exit_copy_response;
-
-    always_comb begin
-        exit_copy_response = 1'b0;
-        for (int q = 105; q < 108; q++) begin
-            if (exit_cut_position == 7'(q)) begin
-                exit_copy_response = header[q - 41][12];
-            end
-        end
-    end
 
     // COPY OF THE END RECORDS
     logic        copy_clock;
@@ -725,7 +695,7 @@ module qle_parser_walker (
 
     always_ff @(posedge copy_clock) begin
         for (int q = 0; q < 16; q++) begin
-            copy_header[q] <= header[64 + q];
+            copy_header[q] <= end_header[q];
         end
         copy_capsule <= cut_capsule;
     end
@@ -776,7 +746,7 @@ module qle_parser_walker (
         item_merge_count      = loop_virtual_count;
         item_merge_slot       = loop_virtual_slot;
         item_far              = 1'b0;
-        item_far_position     = chain_far_position;
+        item_far_position     = walk_final ? exit_cut_position : chain_position;
         item_queue_pair       = loop_connection[10:1];
 
         if (token_valid) begin
@@ -801,13 +771,9 @@ module qle_parser_walker (
             item_merge         = item_virtual && loop_virtual_live;
             item_cut           = walk_final && exit_cut && !chain_cut;
             // A cut header's PLEN[23:8] is read whether or not its eight common bytes
-            // arrived, and used only when they did.
-            if (chain_far) begin
-                item_far = 1'b1;
-            end else if (walk_final && exit_cut) begin
-                item_far          = 1'b1;
-                item_far_position = exit_cut_position;
-            end
+            // arrived, and used only when they did. A cut header and a long PDU at
+            // the chain end exclude each other, so the position needs no priority.
+            item_far = chain_far || (walk_final && exit_cut);
         end
     end
 
@@ -872,6 +838,71 @@ module qle_parser_walker (
     // ======================================================================
     // COMMIT
     // ======================================================================
+    // Segment end of a walk. The chain cases exclude each other, so their fields
+    // are merged without priority.
+    logic        walk_chain;
+    logic        walk_copy;
+    logic        walk_cut_header;    // a cut header whose fields are in the chain record
+    logic        walk_next;          // the chain ends on a header before the next one
+    logic [4:0]  walk_cut;
+    logic [23:0] walk_position;
+    logic [7:0]  walk_end;
+    logic        walk_far;
+    logic        walk_header_valid;
+    logic        walk_response;
+    logic        walk_capsule;
+    logic        walk_live;
+    logic        walk_remove;
+
+    always_comb begin
+        walk_chain      = (loop_mode != MODE_CUT) && (loop_mode != MODE_FAR_WAIT) && (loop_mode != MODE_FAR_READY);
+        walk_copy       = walk_chain && exit_copy;
+        walk_cut_header = walk_chain && exit_cut && !exit_copy;
+        walk_next       = walk_chain && !exit_copy && !exit_cut && (chain_far || chain_pointer);
+
+        walk_cut          = (walk_chain && exit_cut) ? exit_cut_count : 5'd0;
+        walk_position     = ({24{walk_cut_header}} & {15'd0, chain_cut_record[8:0]})
+                          | ({24{walk_chain && chain_beyond}} & {17'd0, chain_position})
+                          | ({24{walk_next}} & {15'd0, chain_pointer_value});
+
+        // Only a walk without a hop carries the upper bits, so they skip the chain.
+        walk_position[23:9] = (!hop_active[0] && (loop_mode == MODE_HEADER) && !idle_copy) ? loop_pointer[23:9] : 15'd0;
+        walk_end          = beat_end;
+        walk_far          = (walk_cut_header && chain_cut_record[9]) || (walk_next && chain_far);
+        walk_header_valid = walk_cut_header && chain_cut_record[10];
+        walk_response     = walk_cut_header && chain_cut_record[12];
+        walk_capsule      = walk_cut_header && chain_cut_record[11];
+        walk_live         = walk_chain && exit_cut;
+        walk_remove       = walk_chain && !exit_cut && !chain_beyond && !chain_far && !chain_pointer;
+
+        case (loop_mode)
+            MODE_CUT: begin
+                walk_cut          = loop_cut_count;
+                walk_position     = loop_pointer;
+                walk_end          = 8'd0;
+                walk_far          = loop_cut_far;
+                walk_header_valid = loop_cut_valid;
+                walk_response     = loop_virtual_response;
+                walk_capsule      = loop_cut_capsule;
+                walk_live         = loop_virtual_live;
+            end
+            MODE_FAR_WAIT: begin
+                walk_position = loop_pointer;
+                walk_far      = 1'b1;
+            end
+            MODE_FAR_READY: begin
+                walk_position = far_pointer;
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    // The token cases come first, and the walk fields pass a single select.
+    logic token_commit;
+
+    assign token_commit = start_remove || start_skip || (token_valid && start_raw) || short_active;
+
     always_comb begin
         commit_valid        = 1'b0;
         commit_remove       = 1'b0;
@@ -894,7 +925,21 @@ module qle_parser_walker (
         increment_walked    = 1'b0;
         increment_skipped   = 1'b0;
 
-        if (start_remove) begin
+        if (walk_final && !token_commit) begin
+            commit_valid        = 1'b1;
+            increment_walked    = loop_walked || chain_search_found;
+            increment_skipped   = !(loop_walked || chain_search_found);
+            commit_remove       = walk_remove;
+            commit_cut          = walk_cut;
+            commit_position     = walk_position;
+            commit_end          = walk_end;
+            commit_copy         = walk_copy;
+            commit_far          = walk_far;
+            commit_header_valid = walk_header_valid;
+            commit_response     = walk_response;
+            commit_capsule      = walk_capsule;
+            commit_live         = walk_live;
+        end else if (start_remove) begin
             commit_valid  = 1'b1;
             commit_remove = 1'b1;
         end else if (start_skip) begin
@@ -932,46 +977,6 @@ module qle_parser_walker (
             end else if (start_header) begin
                 commit_position = entry_position;
                 commit_far      = state_far;
-            end else begin
-                commit_remove = 1'b1;
-            end
-        end else if (walk_final) begin
-            commit_valid      = 1'b1;
-            increment_walked  = loop_walked || chain_search_found;
-            increment_skipped = !(loop_walked || chain_search_found);
-            if (loop_mode == MODE_CUT) begin
-                commit_cut          = loop_cut_count;
-                commit_position     = loop_pointer;
-                commit_end          = 8'd0;
-                commit_far          = loop_cut_far;
-                commit_header_valid = loop_cut_valid;
-                commit_response     = loop_virtual_response;
-                commit_capsule      = loop_cut_capsule;
-                commit_live         = loop_virtual_live;
-            end else if (loop_mode == MODE_FAR_WAIT) begin
-                commit_position = loop_pointer;
-                commit_far      = 1'b1;
-            end else if (loop_mode == MODE_FAR_READY) begin
-                commit_position = far_pointer;
-            end else if (exit_copy) begin
-                commit_cut  = exit_cut_count;
-                commit_copy = 1'b1;
-                commit_live = 1'b1;
-            end else if (exit_cut) begin
-                commit_cut          = exit_cut_count;
-                commit_position     = {15'd0, chain_cut_record[8:0]};
-                commit_far          = chain_cut_record[9];
-                commit_header_valid = chain_cut_record[10];
-                commit_response     = chain_cut_record[12];
-                commit_capsule      = chain_cut_record[11];
-                commit_live         = 1'b1;
-            end else if (chain_beyond) begin
-                commit_position = {17'd0, chain_beyond_position};
-            end else if (chain_far) begin
-                commit_position = {15'd0, chain_pointer_value[8:0]};
-                commit_far      = 1'b1;
-            end else if (chain_pointer) begin
-                commit_position = chain_pointer_value;
             end else begin
                 commit_remove = 1'b1;
             end
@@ -1016,15 +1021,19 @@ module qle_parser_walker (
             if (start_cut) begin
                 loop_mode    <= MODE_CUT;
                 loop_pointer <= cut_distance;
+                loop_split   <= split_hot(cut_distance[6:0]);
             end else if (start_find) begin
                 loop_mode    <= MODE_SEARCH;
                 loop_pointer <= '0;
+                loop_split   <= split_hot(7'd0);
             end else if (state_far) begin
                 loop_mode    <= MODE_FAR_READY;
                 loop_pointer <= entry_position;
+                loop_split   <= split_hot(entry_position[6:0]);
             end else begin
                 loop_mode    <= MODE_HEADER;
                 loop_pointer <= entry_position;
+                loop_split   <= split_hot(entry_position[6:0]);
             end
         end else if (walk_active) begin
             loop_walked           <= loop_walked || chain_search_found;
@@ -1036,21 +1045,26 @@ module qle_parser_walker (
                 MODE_FAR_WAIT: begin
                     loop_mode    <= MODE_FAR_READY;
                     loop_pointer <= loop_pointer - 24'd64;
+                    loop_split   <= split_hot(loop_pointer[6:0] - 7'd64);
                 end
                 MODE_FAR_READY: begin
                     loop_mode    <= MODE_HEADER;
                     loop_pointer <= far_pointer - 24'd64;
+                    loop_split   <= split_hot(far_pointer[6:0] - 7'd64);
                 end
                 default: begin
                     if (chain_far) begin
                         loop_mode    <= MODE_FAR_WAIT;
-                        loop_pointer <= {15'd0, chain_pointer_value[8:0]} - 24'd64;
+                        loop_pointer <= chain_step;
+                        loop_split   <= chain_split;
                     end else if (chain_pointer) begin
                         loop_mode    <= MODE_HEADER;
-                        loop_pointer <= chain_pointer_value - 24'd64;
+                        loop_pointer <= chain_step;
+                        loop_split   <= chain_split;
                     end else begin
                         loop_mode    <= MODE_SEARCH;
                         loop_pointer <= '0;
+                        loop_split   <= split_hot(7'd0);
                     end
                 end
             endcase
