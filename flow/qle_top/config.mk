@@ -117,10 +117,16 @@ export DETAIL_PLACEMENT_ARGS = $(LEGALIZER_REACH)
 export ENABLE_DPO = 0
 
 # CLOCK TREE
-# The partitions are the top's blocks, and their clock pins stay on the tree
-# that the top builds, so the top has hooks of its own around it.
+# The tree builder balances the top's registers and clock gates. The
+# partitions, the stream stages and the branches that it leaves off target
+# hang on its tree afterwards through buffer chains of our own.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
+
+# The H-tree ran up to 100 um between buffers, so the tree builder puts a
+# buffer every 40 um along it. CTS_ARGS replaces the stock arguments, which
+# are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 40
 
 # The setup repair after the tree took over 40 minutes for the parser's
 # misses and left about -300 ps, which only RTL work can close, so the top

@@ -1,3 +1,287 @@
+# BUILT TREE
+# We walk the core clock from its port. Nets behind buffers only are the
+# ungated tree, where hooks can hang. Below gates and buffers lie the sinks,
+# each with the insertion delay of its view (none for a register), and
+# their mean arrival is the target for every hook.
+proc insertion_delay {master} {
+  set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) */${master}_slow.lib]
+  if {$view eq ""} {
+    return 0.0
+  }
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set pattern {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+  set sum 0.0
+  set count 0
+  foreach {match delay} [regexp -all -inline $pattern $text] {
+    set sum [expr {$sum + $delay}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+proc walk_clock {root} {
+  set tree {}
+  set sinks {}
+  set nets {}
+  set pending [list [list $root 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net gated
+    set pending [lrange $pending 1 end]
+    if {!$gated} {
+      lappend tree $net
+    }
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst getFirstOutput]
+      if {[$inst findITerm GCLK] ne "NULL"} {
+        lappend pending [list [$output getNet] 1]
+      } elseif {[$iterm isClocked] || [[$inst getMaster] isBlock]} {
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        lappend sinks [list $pin [insertion_delay [[$inst getMaster] getName]]]
+      } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [list [$output getNet] $gated]
+      }
+    }
+  }
+  return [list $tree $sinks $nets]
+}
+
+proc mean_arrival {sinks} {
+  set sum 0.0
+  foreach sink $sinks {
+    lassign $sink pin insertion
+    set sum [expr {$sum + [get_property $pin arrival_max_rise] + $insertion}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
+
+# BRANCH BUFFERS
+# The tree builder stops branching at 15 sinks and leaves the last branch
+# buffer at its H-tree point, up to 110 um from the leaf buffers that it
+# drives, which then saw up to 280 ps of slew. We move each tree buffer
+# that drives several loads lying more than 30 um away to the middle of
+# them, from the leaves up, so that the long wire carries one buffer input
+# instead of a cluster of them. Delay chains and the root buffer at the
+# clock port stay where they are.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm core_clk] getNet]
+set clock_nets [lindex [walk_clock $clock_net] 2]
+foreach net [lreverse $clock_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm GCLK] ne "NULL"} {
+    continue
+  }
+  set buffer [$driver getInst]
+  if {[[$buffer findITerm A] getNet] eq $clock_net} {
+    continue
+  }
+  set loads [lsearch -all -inline -not [$net getITerms] $driver]
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  if {[ord::dbu_to_microns [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]] > 30} {
+    $buffer setLocation $x $y
+  }
+}
+
+# LONG TREE WIRES
+# The H-tree's upper branches still ran up to 180 um with no buffer, where
+# the far loads saw up to 135 ps of slew and the east of the register tree
+# came 80 ps late. The repair that the tree builder runs splits a wire only
+# where that is faster, so we split every clock wire over 60 um.
+repair_clock_nets -max_wire_length 60
+
+estimate_parasitics -placement
+lassign [walk_clock $clock_net] tree_nets register_sinks
+set target [mean_arrival $register_sinks]
+puts [format "Core clock: %d sinks at %.1f ps on %d tree nets" \
+  [llength $register_sinks] $target [llength $tree_nets]]
+
+# BRANCHES OFF TARGET
+# The tree builder balances its branches to about 150 ps here, and the
+# split wires above move the east further. Each ungated leaf buffer and each
+# clock gate whose registers' mean arrival lies more than 30 ps from the
+# target comes off the tree here, and hangs on a hook like the others. The
+# tree builder's dummy loads, buffers without an output net, do not count
+# against a leaf.
+set moved 0
+foreach net $tree_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set branch [$output getNet]
+    if {[$inst findITerm GCLK] eq "NULL"} {
+      set leaf 1
+      foreach load [$branch getITerms] {
+        set load_output [[$load getInst] getFirstOutput]
+        if {$load_output eq "NULL" || [$load_output getNet] eq "NULL"} {
+          continue
+        }
+        if {[$load isInputSignal] && (![$load isClocked] || [[$load getInst] findITerm GCLK] ne "NULL")} {
+          set leaf 0
+        }
+      }
+      if {!$leaf} {
+        continue
+      }
+    }
+    set registers [lindex [walk_clock $branch] 1]
+    if {[llength $registers] == 0 || abs([mean_arrival $registers] - $target) <= 30} {
+      continue
+    }
+    set branch_net [odb::dbNet_create $block [string map {/ _ . _ \\ {} [ _ ] _} [$inst getName]]_branch]
+    $branch_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $branch_net
+    incr moved
+  }
+}
+lassign [walk_clock $clock_net] tree_nets
+puts "Branches off target: $moved"
+
+# HOOKS
+# Each net that top_pre_cts.tcl or the step above left without a driver is
+# fed from the tree through a chain of buffers. The chain starts at the
+# driver of a tree net and ends beside the hooked pins, with a buffer for
+# every 50 um of the way so that its wires keep their slew, and more where
+# the arrival asks for delay. Tree net and chain length are chosen for the
+# arrival closest to the target. The delay below the chain is estimated in
+# the first pass and measured in the next two, and each hook keeps its best
+# choice.
+proc arrival_at_driver {net} {
+  set driver [$net getFirstOutput]
+  return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+}
+
+proc choose_hook {tree_nets x y target below step} {
+  set best {}
+  set best_cost 1e9
+  foreach net $tree_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    if {$distance > 300} {
+      continue
+    }
+    set arrival [arrival_at_driver $net]
+    set count [expr {max(int(ceil($distance / 50.0)), 1 + round(($target - $arrival - $below) / $step))}]
+    set count [expr {max($count, 1)}]
+    set error [expr {$arrival + $below + ($count - 1) * $step - $target}]
+    set cost [expr {abs($error) + 0.05 * $distance + 2.0 * $count}]
+    if {$cost < $best_cost} {
+      set best [list $net $count]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc build_chain {name tree_net count x y} {
+  set block [ord::get_db_block]
+  for {set i 0} {[set old [$block findInst ${name}_hook_$i]] ne "NULL"} {incr i} {
+    odb::dbInst_destroy $old
+    set old_net [$block findNet ${name}_hook_$i]
+    if {$old_net ne "NULL"} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  set clock_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  lassign [[[$tree_net getFirstOutput] getInst] getLocation] start_x start_y
+  set input $tree_net
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $clock_buffer ${name}_hook_$i]
+    [$buffer findITerm A] connect $input
+    if {$i == $count - 1} {
+      set output [$block findNet $name]
+    } else {
+      set output [odb::dbNet_create $block ${name}_hook_$i]
+      $output setSigType CLOCK
+    }
+    [$buffer findITerm Y] connect $output
+    set share [expr {double($i) / $count}]
+    $buffer setLocation [expr {round($start_x + ($x - $start_x) * $share)}] \
+      [expr {round($start_y + ($y - $start_y) * $share)}]
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+}
+
+set chain_step 25.0
+set hooks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] ne "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set name [$net getName]
+  set place($name) [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+  set sinks($name) [lindex [walk_clock $net] 1]
+  set below($name) 60.0
+  set best_error($name) 1e9
+  lappend hooks $name
+}
+
+foreach pass {0 1 2 final} {
+  foreach name $hooks {
+    if {$pass eq "final"} {
+      set choice($name) $best_choice($name)
+    } else {
+      set choice($name) [choose_hook $tree_nets {*}$place($name) $target $below($name) $chain_step]
+    }
+    build_chain $name {*}$choice($name) {*}$place($name)
+  }
+  estimate_parasitics -placement
+  foreach name $hooks {
+    lassign $choice($name) tree_net count
+    set arrival [mean_arrival $sinks($name)]
+    set below($name) [expr {$arrival - [arrival_at_driver $tree_net] - ($count - 1) * $chain_step}]
+    if {abs($arrival - $target) < $best_error($name)} {
+      set best_error($name) [expr {abs($arrival - $target)}]
+      set best_choice($name) $choice($name)
+    }
+    if {$pass eq "final"} {
+      puts [format "Clock hook %s: %d buffers from %s, %.1f ps" $name $count [$tree_net getName] $arrival]
+    }
+  }
+}
+global_connect
+detailed_placement
+
 # CONSTRAINTS WITH THE TREE
 # Port delays count from the mean clock arrival only once the tree is built.
 # ORFS has unset SDC_FILE by this step, so the path comes under our own name.
