@@ -134,9 +134,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 export TREE_REPAIR = hold
 
 # ROUTING
-# Repair after global routing would grind on the parser's setup misses again,
-# so the top keeps the repair of the clock step.
+# The flow's repair after global routing would grind on setup misses, so the
+# top's own step repairs slew and capacitance only, GRT_REPAIR_MARGIN percent
+# inside their limits. Global routing gives M6, the stream's layer over the
+# banks, STREAM_LAYER_ADJUSTMENT of reduction in place of the platform's 25%.
 export MAX_ROUTING_LAYER = M7
+export STREAM_LAYER_ADJUSTMENT = 0
+export GRT_REPAIR_MARGIN = 20
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose

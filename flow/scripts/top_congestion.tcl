@@ -22,5 +22,6 @@ puts "Congestion: $clocks clock nets left out"
 # rerouting show where the overflow stays, in a fraction of the time of the
 # flow's fifty.
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M6 0
 set_routing_layers -signal M2-M7
 global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $::env(REPORT)
