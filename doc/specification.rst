@@ -711,7 +711,7 @@ outline follows the parser. Its west strip is sized so that the parser and
 the ingress register fill it at 40%, and the north strip is 45 um tall. The
 placer inflates the parser's cells for routability by about 150%, and the
 parser must not spread over the banks, where M6 is the only horizontal layer
-and the stream needs half of it. The die is then about 523 x 172 um. This
+and the stream needs half of it. The die is then about 528 x 172 um. This
 outline does not yet hold the parser (review row S7).
 
 Macro arrangement
@@ -741,11 +741,20 @@ itself, it runs in the top's own strip beside the partition. Each level
 routes signals up to the layer in the levels table, and M8 and M9 carry power
 only.
 
+Every stream stage places its registers in one bit order over a band of
+102 um, with the stream pins in the same order beside the ingress and egress
+registers, so that each span crosses its bank as straight M6 wires. Global
+routing counts about four M6 wires to each 0.57 um routing cell over a bank,
+so the band is taller than the wires need at the full M6 pitch.
+
 Power grid
 ~~~~~~~~~~
 
 The top's mesh is on M8 and M9, with M7 and M6 straps down to the bank's M5
-straps and the statistics partition's M6 straps. A partition's drop adds to
+straps and the statistics partition's M6 straps. Clusters of wide straps
+cross the partitions' supply pins at their middles, M6 over the banks and M7
+over ``u_stats``, because a partition's current enters the top's grid there.
+A partition's drop adds to
 the top's drop at its pins, so the static IR-drop limit of 3% per rail is
 shared out as 2% for the top and 1% for each partition.
 

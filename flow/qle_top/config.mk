@@ -57,6 +57,9 @@ export SYNTH_KEEP_MODULES = qle_parser$$qle_top.u_parser \
 # strips of top logic around them. Sizes are in um. The west strip follows
 # the synthesised area of the parser, so the outline script sizes it. The
 # stream takes STREAM_TRACK_SHARE percent of the M6 tracks over a bank.
+# Global routing counts about four M6 wires to a 0.57 um cell over a bank,
+# not the nine tracks there, so at 50% the 588 wires of a span overflowed
+# their 75 um band and went round the banks. At 37% the band is 102 um.
 # The west strip is sized at 40%, which leaves room for the ingress hold
 # buffers and the parser's repair, and the north strip is 45 um tall. The die
 # comes to about 3:1. The register block and the distributor are fenced at
@@ -65,7 +68,7 @@ export CHANNEL_WIDTH = 12
 export NORTH_STRIP = 45
 export EAST_STRIP = 30
 export STRIP_UTILIZATION = 40
-export STREAM_TRACK_SHARE = 50
+export STREAM_TRACK_SHARE = 37
 
 # Each stream fence is as narrow as the placement density allows, so that
 # the placer spreads its registers over the band's full height. At 50% the
@@ -102,6 +105,10 @@ export SKIP_REPORT_METRICS = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_fence_buffers.tcl
+
+# The stream registers are ordered bit by bit over their fences before the
+# placement repair, so that repair sizes their drivers for straight spans.
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_stream_order.tcl
 
 # The timing-driven placer leaves a few stream buffers over a bank beside a
 # fence. Their nearest free rows lie past the fence, up to 48 um away, so

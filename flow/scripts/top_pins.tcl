@@ -15,11 +15,12 @@ set ingress [lindex [[$block findRegion u_stream_ingress] getBoundaries] 0]
 set_io_pin_constraint -region left:[ord::dbu_to_microns [$ingress yMin]]-[ord::dbu_to_microns [$ingress yMax]] \
   -pin_names [get_ports s_axis_*]
 
-# The stream leaves beside the egress register, above u_stats.
+# The stream leaves beside the egress register, above u_stats, and the
+# records below it.
 set stats_north [ord::dbu_to_microns [$stats yMax]]
 set core_north [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 set_io_pin_constraint -region right:$stats_north-$core_north -pin_names [get_ports m_axis_*]
-set_io_pin_constraint -region right:* -pin_names [get_ports rec_*]
+set_io_pin_constraint -region right:0-$stats_north -pin_names [get_ports rec_*]
 set_io_pin_constraint -region top:$stats_west-$stats_east \
   -pin_names [get_ports {ahb_* fabric_clk fabric_rst_n}]
 set_io_pin_constraint -region top:[expr {$middle - 10}]-[expr {$middle + 10}] \
