@@ -1,10 +1,14 @@
 # STREAM ORDER
-# Every stream stage stands its registers in one order over its fence's
-# height, so that each span of the stream runs straight across its bank on
-# M6. With the registers where global placement left them, global routing
-# took most spans round the banks through the north strip, with up to 150 um
-# of lower metal for a 75 um span. Each register's output inverter goes
-# beside it, and the legalizer that follows settles both on free sites.
+# The stream stages from the first channel on stand their registers in one
+# order over their fences' height, so that each span of the stream runs
+# straight across its bank on M6. With the registers where global placement
+# left them, global routing took most spans round the banks through the
+# north strip, with up to 150 um of lower metal for a 75 um span. Each
+# register's output inverter goes beside it, and the legalizer that follows
+# settles both on free sites. The ingress register keeps the place that
+# global placement gave it beside the parser cells that it feeds. Ordered
+# there too, its 588 wires into the parser ran up and down the west edge,
+# and global routing of run p18 overflowed there by over 3,000.
 set block [ord::get_db_block]
 # The flow sources this file inside a procedure, so the row facts that the
 # procedures below share are global.
@@ -81,8 +85,8 @@ proc order_stage {block stage order} {
   return $heights
 }
 
-# Places the stage's ports on one edge at the heights of their bits, on M4
-# tracks, each as large as before.
+# Places the egress ports on the east edge at the heights of their bits, on
+# M4 tracks, each as large as before.
 proc place_stream_pins {block prefix order heights x} {
   set track [[[ord::get_db_tech] findLayer M4] getPitch]
   foreach bit $order y $heights {
@@ -102,15 +106,5 @@ set die [$block getDieArea]
 foreach stage {u_stream_channel1 u_stream_channel2 u_stream_channel3} {
   order_stage $block $stage $order
 }
-set heights [order_stage $block u_stream_ingress $order]
-place_stream_pins $block s_axis_t $order $heights [$die xMin]
 place_stream_pins $block m_axis_t $order [order_stage $block u_stream_egress $order] [$die xMax]
-
-# The ready output stands four tracks below the lowest stream pin.
-set track [[[ord::get_db_tech] findLayer M4] getPitch]
-set y [expr {([lindex $heights 0] / $track - 4) * $track + $track / 4}]
-set box [[lindex [[$block findBTerm s_axis_tready] getBPins] 0] getBBox]
-place_pin -pin_name s_axis_tready -layer M4 -force_to_die_boundary \
-  -location [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns $y]] \
-  -pin_size [list [ord::dbu_to_microns [$box dx]] [ord::dbu_to_microns [$box dy]]]
-puts "Stream order: [expr {5 * [llength $order]}] registers placed"
+puts "Stream order: [expr {4 * [llength $order]}] registers placed"
