@@ -741,9 +741,10 @@ itself, it runs in the top's own strip beside the partition. Each level
 routes signals up to the layer in the levels table, and M8 and M9 carry power
 only.
 
-Every stream stage places its registers in one bit order over a band of
-102 um, with the stream pins in the same order beside the ingress and egress
-registers, so that each span crosses its bank as straight M6 wires. Global
+The stream stages in the channels and the egress register place their
+registers in one bit order over a band of 102 um, with the ``m_axis_`` pins
+in the same order, so that each span crosses its bank as straight M6 wires.
+The ingress register stays beside the parser cells that it feeds. Global
 routing counts about four M6 wires to each 0.57 um routing cell over a bank,
 so the band is taller than the wires need at the full M6 pitch.
 

@@ -234,11 +234,21 @@ diagnosis and the fix of each.
      - 8 router violations, 0 DRC markers, 1 short
      - 13,475 placed, 14,947 final
      - qle_top_pass8.rst, qle_top_final.png, signoff/qle_top.txt
+   * - qle_top ninth pass p18, reworked parser, ordered stream in a 102 um band, new tree and grid
+     - global routing, stopped in its repair
+     - -491 at placement
+     - -354,908 placed
+     - +10.0 in the flow's repair, 7,024 hold buffers
+     - 95 estimated, 4,436 routed
+     -
+     - 14,040 placed, 15,592 after the tree
+     - qle_top_pass9.rst
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
 floorplan, pins and power grid and not to judge timing. The passes with the
 reworked parser are recorded together in ``qle_top_pass1.rst``, the sixth in
 ``qle_top_pass6.rst``, the seventh in ``qle_top_pass7.rst`` and the eighth,
-the top's first layout, in ``qle_top_pass8.rst``. TNS of a repaired tree is the repair's sum over
+the top's first layout, in ``qle_top_pass8.rst``, and the ninth in
+``qle_top_pass9.rst``. TNS of a repaired tree is the repair's sum over
 endpoints.
