@@ -189,9 +189,12 @@ that must show each case handled.
        leaves the channel tops to the banks' pins and the merge's queues.
        At a placement density of 0.58, global routing ends at 13 of
        overflow and detailed routing leaves 8 violations in the parser.
+       Global routing had still taken most stream wires round the banks,
+       so the channel and egress registers now stand in one bit order over
+       a band of 102 um, and M6 keeps all its tracks in global routing.
        Open until the top routes clean.
      - top global and detailed routing, runs/qle_top_pass6.rst to
-       runs/qle_top_pass8.rst
+       runs/qle_top_pass9.rst
 
 Budgets recomputed and found to hold, as estimates until trial synthesis
 because they rest on typical-only SRAM views and estimated cell counts: the

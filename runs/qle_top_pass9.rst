@@ -235,3 +235,42 @@ in p18. The overflow that stays lies at the top of the first channel, where
 the vertical wires of the merge's queue for ``u_bank0``, the bank's result
 pins and the stream's jogs between the unordered ingress register and the
 ordered first channel meet.
+
+The repair of slew and capacitance in p18b's global-route step went far
+slower than on p17's database: after 80 minutes it had reached 59,000 of
+97,000 nets, and it had not ended when this record was written. Run p18c
+repeats p18b's global route without that repair, to read the routes'
+timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route, without the repair
+     - p17
+     - p18c
+   * - overflow
+     - 13
+     - 121
+   * - setup WNS and TNS at SS
+     - -1,074 ps, -350.6 ns
+     - -638 ps, -692.4 ns
+   * - hold at FF
+     - -44.7 ps
+     - -129.6 ps
+   * - slew and capacitance misses
+     - 3,540 and 58
+     - 2,915 and 3
+   * - worst stream slew
+     - 1.81 ns
+     - 1.01 ns
+
+Of p18c's slew misses 1,384 are parser pins and about 1,300 stream pins,
+the worst into ``u_stream_channel3``. The worst hold is at the AHB-Lite
+slave's address registers on ``fabric_clk`` (-126 ps), whose tree this pass
+did not touch. The scan input of ``u_bank0`` reads -548 ps of hold against
+its view, which needs a look at how the partitions' clock pins now hang on
+the tree. Detailed routing, the layout and sign-off of p18b are left for the
+next run.
+
+Not run in this pass: detailed routing of p18 or p18b, any sign-off check
+on them, flat timing, the IR sums and the scan shift simulation.

@@ -243,6 +243,24 @@ diagnosis and the fix of each.
      -
      - 14,040 placed, 15,592 after the tree
      - qle_top_pass9.rst
+   * - qle_top ninth pass p18b, ingress register left where placed
+     - global routing; its repair of slew and capacitance had not ended
+     - -491 at placement
+     - -352,081 placed
+     - +10.0 in the flow's repair, 10,432 hold buffers
+     - 13 estimated, 121 routed
+     -
+     - 14,054 placed, 15,860 after the tree
+     - qle_top_pass9.rst
+   * - qle_top ninth pass p18c, p18b's global route without its repair
+     - global routing
+     - -638 at global route
+     - -692,412 at global route
+     - -129.6 at global route
+     - 121 routed
+     -
+     - 15,860
+     - qle_top_pass9.rst
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
