@@ -183,8 +183,10 @@ the strict-header search into ``u_walker.search``, 20 levels with gates of
 drive 1 on nets of 9 to 33 loads. Of 1,740 failing endpoints, 1,043 are the
 walker's landing records. In the parser's own placement the same path had
 +146 ps. Its cells here stand no further apart, but its nets carry 1.5 to 2
-times the capacitance at the same fanout, so the cause lies in the
-placement of the top's west strip, which we have not found yet.
+times the capacitance at the same fanout. The parser synthesised with the
+flow's own ABC constraints (a BUFx2 driver and 3.9 fF loads), which give it
+60,785 cells, still placed alone at +28.5 ps, so the loss comes with the
+top's placement of the west strip, whose cause we have not found yet.
 
 Global routing of p18 ended with 4,436 of overflow, 3,300 of it on the west
 edge, vertical and horizontal, on ``s_axis_tdata``, ``ingress_data`` and the
