@@ -110,6 +110,13 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_fence_buffers.tcl
 # placement repair, so that repair sizes their drivers for straight spans.
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_stream_order.tcl
 
+# Placement repair keeps slew and capacitance 20% inside their limits, since
+# global routing lengthens the wires that it judged by their estimates.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/top_place_repair.tcl
+export PLACE_SETUP_MARGIN = 50
+
 # The timing-driven placer leaves a few stream buffers over a bank beside a
 # fence. Their nearest free rows lie past the fence, up to 48 um away, so
 # legalization may move a cell up to 1,500 sites and 300 rows.
@@ -135,19 +142,14 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 # are repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 40
 
-# The setup repair after the tree took over 40 minutes for the parser's
-# misses and left about -300 ps, which only RTL work can close, so the top
-# repairs hold alone until the parser meets timing.
-export TREE_REPAIR = hold
+# Setup is repaired again once the tree is built, then hold.
+export TREE_REPAIR = setup hold
 
 # ROUTING
-# The flow's repair after global routing would grind on setup misses, so the
-# top's own step repairs slew and capacitance only, GRT_REPAIR_MARGIN percent
-# inside their limits. Global routing gives M6, the stream's layer over the
-# banks, STREAM_LAYER_ADJUSTMENT of reduction in place of the platform's 25%.
+# Global routing gives M6, the stream's layer over the banks,
+# STREAM_LAYER_ADJUSTMENT of reduction in place of the platform's 25%.
 export MAX_ROUTING_LAYER = M7
 export STREAM_LAYER_ADJUSTMENT = 0
-export GRT_REPAIR_MARGIN = 20
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose

@@ -10,24 +10,11 @@ pin_access
 global_route_stock -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS) \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 
-# ELECTRICAL REPAIR
-# Placement repair judged slew and capacitance by wire length estimates,
-# and the routed wires that sign-off extracts are longer. Slew and
-# capacitance are therefore repaired again on the global routes, with the
-# margins of GRT_REPAIR_MARGIN percent. Setup is not repaired here, since
-# the parser's RTL misses would take the step hours.
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-set_dont_use $::env(DONT_USE_CELLS)
-global_route -start_incremental
-repair_design -verbose -slew_margin $::env(GRT_REPAIR_MARGIN) -cap_margin $::env(GRT_REPAIR_MARGIN)
-source [file join [file dirname [info script]] top_fence_buffers.tcl]
-detailed_placement {*}$::env(LEGALIZER_REACH)
-check_placement -verbose
-global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS) \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
-
 # TIMING AT GLOBAL ROUTE
+# Slew and capacitance are not repaired on the global routes. That repair
+# took over 80 minutes for 60,000 of the top's 97,000 nets, so the placement
+# repair keeps margins instead.
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_tns
 report_wns

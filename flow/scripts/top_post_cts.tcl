@@ -291,11 +291,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-# The parser misses setup by several hundred ps in its RTL, and a setup repair
-# of all its 1,700 endpoints ran for hours with little gain, so setup repair is
-# bounded. Hold repair runs to the end. TREE_REPAIR names the repairs to run,
-# so that a pass can reach the layout first and leave its misses to the
-# reports.
+# Setup repair is bounded, so that a pass with misses left in the RTL still
+# reaches the layout. Hold repair runs to the end. TREE_REPAIR names the
+# repairs to run.
 if {"setup" in $::env(TREE_REPAIR)} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 600 -verbose
 }
