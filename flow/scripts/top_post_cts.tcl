@@ -201,11 +201,13 @@ proc choose_hook {tree_nets x y target below step} {
   return $best
 }
 
+# A chain's nets and buffers take different names, since a Verilog module
+# cannot declare a wire and an instance of one name.
 proc build_chain {name tree_net count x y} {
   set block [ord::get_db_block]
   for {set i 0} {[set old [$block findInst ${name}_hook_$i]] ne "NULL"} {incr i} {
     odb::dbInst_destroy $old
-    set old_net [$block findNet ${name}_hook_$i]
+    set old_net [$block findNet ${name}_hook_net_$i]
     if {$old_net ne "NULL"} {
       odb::dbNet_destroy $old_net
     }
@@ -219,7 +221,7 @@ proc build_chain {name tree_net count x y} {
     if {$i == $count - 1} {
       set output [$block findNet $name]
     } else {
-      set output [odb::dbNet_create $block ${name}_hook_$i]
+      set output [odb::dbNet_create $block ${name}_hook_net_$i]
       $output setSigType CLOCK
     }
     [$buffer findITerm Y] connect $output

@@ -79,8 +79,10 @@ proc build_stream_branch {gate clock_buffer leaf_registers} {
   set y_middle [lindex $registers [expr {$count / 2}] 2]
 
   # Gate and spine
+  # Nets and buffers take different names, since a Verilog module cannot
+  # declare a wire and an instance of one name.
   $gate setLocation $x_middle $y_middle
-  set spine_net [odb::dbNet_create $block ${stage}_clock_spine]
+  set spine_net [odb::dbNet_create $block ${stage}_clock_spine_net]
   $spine_net setSigType CLOCK
   set spine [odb::dbInst_create $block $clock_buffer ${stage}_clock_spine]
   [$spine findITerm A] connect $gated_net
@@ -96,7 +98,7 @@ proc build_stream_branch {gate clock_buffer leaf_registers} {
     set run [lrange $registers $first $last]
     set leaf [odb::dbInst_create $block $clock_buffer ${stage}_clock_leaf_$i]
     [$leaf findITerm A] connect $spine_net
-    [$leaf findITerm Y] connect [move_to_net ${stage}_clock_leaf_$i [lmap r $run {lindex $r 0}]]
+    [$leaf findITerm Y] connect [move_to_net ${stage}_clock_leaf_net_$i [lmap r $run {lindex $r 0}]]
     set x [expr {round([::tcl::mathop::+ {*}[lmap r $run {lindex $r 1}]] / double([llength $run]))}]
     set y [lindex $run [expr {[llength $run] / 2}] 2]
     $leaf setLocation $x $y
