@@ -192,9 +192,12 @@ that must show each case handled.
        Global routing had still taken most stream wires round the banks,
        so the channel and egress registers now stand in one bit order over
        a band of 102 um, and M6 keeps all its tracks in global routing.
-       Open until the top routes clean.
+       With that band, global routing ends at 85 of overflow and detailed
+       routing leaves 178 violations, 171 of them where the merge's queue
+       for ``u_bank0`` fills the first channel's top. Open until the top
+       routes clean.
      - top global and detailed routing, runs/qle_top_pass6.rst to
-       runs/qle_top_pass9.rst
+       runs/qle_top_pass10.rst
 
 Budgets recomputed and found to hold, as estimates until trial synthesis
 because they rest on typical-only SRAM views and estimated cell counts: the

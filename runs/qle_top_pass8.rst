@@ -290,7 +290,7 @@ Sign-off of p17
 ---------------
 
 The whole run on p17 took 35 minutes, and its output is
-``runs/signoff/qle_top.txt``. The verdict is SIGNOFF FAIL, with 22 checks
+``runs/signoff/qle_top_p17.txt``. The verdict is SIGNOFF FAIL, with 22 checks
 passed, drc among them.
 
 .. list-table::

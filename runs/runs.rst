@@ -233,7 +233,7 @@ diagnosis and the fix of each.
      - 13 routed
      - 8 router violations, 0 DRC markers, 1 short
      - 13,475 placed, 14,947 final
-     - qle_top_pass8.rst, qle_top_final.png, signoff/qle_top.txt
+     - qle_top_pass8.rst, qle_top_p17.png, signoff/qle_top_p17.txt
    * - qle_top ninth pass p18, reworked parser, ordered stream in a 102 um band, new tree and grid
      - global routing, stopped in its repair
      - -491 at placement
@@ -261,12 +261,21 @@ diagnosis and the fix of each.
      -
      - 15,860
      - qle_top_pass9.rst
+   * - qle_top tenth pass p19, setup repair at placement and after the tree
+     - final, SIGNOFF FAIL
+     - +23.8 placed, -48.8 after the tree, -255 at global route, -328 in sign-off
+     - 0 placed, -174,754 at global route, -306,216 in flat timing
+     - -105 in the flow's repair, 9,485 hold buffers; -264 in sign-off
+     - 85 routed
+     - 178 router violations, 2 DRC markers, 18 shorts
+     - 14,198 placed, 15,967 final
+     - qle_top_pass10.rst, qle_top_final.png, signoff/qle_top.txt
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
 floorplan, pins and power grid and not to judge timing. The passes with the
 reworked parser are recorded together in ``qle_top_pass1.rst``, the sixth in
 ``qle_top_pass6.rst``, the seventh in ``qle_top_pass7.rst`` and the eighth,
-the top's first layout, in ``qle_top_pass8.rst``, and the ninth in
-``qle_top_pass9.rst``. TNS of a repaired tree is the repair's sum over
+the top's first layout, in ``qle_top_pass8.rst``, the ninth in
+``qle_top_pass9.rst`` and the tenth in ``qle_top_pass10.rst``. TNS of a repaired tree is the repair's sum over
 endpoints.
