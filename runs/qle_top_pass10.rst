@@ -166,6 +166,14 @@ delay lies in its buffers stay balanced neither at the fast corner nor on
 the routed wires. The hold misses at the scan inputs come from the same
 spread.
 
+The tree step had been meant to split every clock wire over 60 um with
+``repair_clock_nets``, but that command buffers only the wire from the clock
+port to the root buffer. In p19's tree database, 18 clock nets reach loads
+more than 60 um from their drivers, up to 142 um for the register tree's
+``clknet_3_0_0_core_clk_regs``. Placement parasitics put the launch register
+of the worst path 116 ps after its capture register at SS, and sign-off's
+extraction 306 ps, before the derates that make it 394 ps in the path.
+
 The scan shift simulation passes on all eight chains of p19. The SLVT
 share is 10.7% of 96,926 cells, and the outline and pin edge scripts
 pass.
@@ -207,9 +215,9 @@ at ``u_stats``) to 2.10% (VSS at ``u_bank1``) against 3%.
 Next
 ----
 
-- Build the register tree so that buffers, not wires, carry its delay, and
-  balance hooks at both corners, or hang the parser's branches at one level
-  of the tree. Stitch scan chains within a clock branch.
+- Build the register tree so that buffers, not wires, carry its delay,
+  with repeaters on every tree net that reaches past 60 um, and balance
+  hooks at both corners. Stitch scan chains within a clock branch.
 - Keep the merge's result queues out of the first channel's top.
 - Repair the stream drivers across the banks on the global routes, or give
   their spans repeaters in the channels.

@@ -100,11 +100,11 @@ foreach net [lreverse $clock_nets] {
   }
 }
 
-# LONG TREE WIRES
-# The H-tree's upper branches still ran up to 180 um with no buffer, where
-# the far loads saw up to 135 ps of slew and the east of the register tree
-# came 80 ps late. The repair that the tree builder runs splits a wire only
-# where that is faster, so we split every clock wire over 60 um.
+# ROOT WIRE
+# repair_clock_nets buffers only the wire from the clock port to the root
+# buffer, in pieces of at most 60 um. The tree's own nets keep their length,
+# and in run p19 18 of them reach loads more than 60 um, up to 142 um, from
+# their drivers.
 repair_clock_nets -max_wire_length 60
 
 estimate_parasitics -placement
