@@ -91,18 +91,19 @@ gate sees its clock earlier than the registers that it feeds.
 The hold repair after the tree stopped at -105 ps (RSZ-0064), on the scan
 inputs of parser registers. The worst joins ``u_walker.loop_virtual_count[3]``,
 clocked at 335 ps at FF on a branch that hangs on a hook, to
-``u_frame.token_sequence[1]``, clocked at 497 ps behind a leaf buffer whose
-input wire alone takes about 95 ps. Scan chains are stitched by location,
+``u_frame.token_sequence[1]``, clocked at 497 ps behind a leaf buffer that
+takes 115 ps with its input wire. Scan chains are stitched by location,
 so neighbours in a chain can sit on branches 160 ps apart.
 
 Detailed routing ran six rounds in 66 minutes on 12 threads, with a peak of
-44,835,688 kB, and left 178 violations, 171 of them in one spot of about
-6 x 4 um at the top of the first channel (208 to 214 um, 114 to 118 um). The merge's
-result queue for ``u_bank0`` fills that channel top, as the layout picture
-shows, and its nets there cross the first channel's stream wires and the
-``res_`` wires of ``u_bank0``.
+44,835,688 kB, and left 178 violations. 171 of them lie in one spot of about
+6 x 4 um at the top of the first channel (208 to 214 um, 114 to 118 um).
+The merge's result queue for ``u_bank0`` fills that channel top, as the
+layout picture shows, and its nets there cross the first channel's stream
+wires and the ``res_`` wires of ``u_bank0``.
 
-The first sign-off run stopped at the netlist reader. The tree scripts had
+In the first sign-off run, every check that reads the final netlist stopped
+in its reader. The tree scripts had
 given 241 chain and branch nets the names of their buffers, which a Verilog
 module cannot declare twice. The scripts now name them apart. Before the
 sign-off run, the nets of p19's final database were renamed by the same
