@@ -103,11 +103,10 @@ layout picture shows, and its nets there cross the first channel's stream
 wires and the ``res_`` wires of ``u_bank0``.
 
 In the first sign-off run, every check that reads the final netlist stopped
-in its reader. The tree scripts had
-given 241 chain and branch nets the names of their buffers, which a Verilog
-module cannot declare twice. The scripts now name them apart. Before the
-sign-off run, the nets of p19's final database were renamed by the same
-rule, which changes no wire.
+in its reader. The tree scripts had given 241 chain and branch nets the
+names of their buffers, which a Verilog module cannot declare twice. The
+scripts now name them apart. Before the sign-off run, the nets of p19's
+final database were renamed by the same rule, which changes no wire.
 
 Sign-off of p19
 ---------------
