@@ -701,12 +701,10 @@ was 136 um, twice a bank's width, and each of its wires needed two
 repeaters.
 
 The outlines are fixed at RTL freeze from the required utilizations (52% for
-the bank, 50% for the statistics partition) and the trial-synthesis areas,
-and they join the sign-off limits then. The outline sizes of ``qle_bank``,
-``qle_stats`` and ``qle_top`` are to be set at RTL freeze.
-
-Today the partitions' outlines follow from their utilizations, 63.648 x
-125.296 um for ``qle_bank`` and 53.110 x 104.220 um for ``qle_stats``. The top's
+the bank, 50% for the statistics partition) and the trial-synthesis areas.
+At the freeze they are 63.648 x 125.296 um for ``qle_bank`` and 53.110 x
+104.220 um for ``qle_stats``, and the die is 527.56 x 172.37 um, 90,936 um2.
+The freeze record in ``runs/`` gives the figures. The top's
 outline follows the parser. Its west strip is sized so that the parser and
 the ingress register fill it at 40%, and the north strip is 45 um tall. The
 placer inflates the parser's cells for routability by about 150%, and the

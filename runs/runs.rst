@@ -288,4 +288,5 @@ reworked parser are recorded together in ``qle_top_pass1.rst``, the sixth in
 the top's first layout, in ``qle_top_pass8.rst``, the ninth in
 ``qle_top_pass9.rst``, the tenth in ``qle_top_pass10.rst`` and the eleventh
 in ``qle_top_pass11.rst``. TNS of a repaired tree is the repair's sum over
-endpoints.
+endpoints. The RTL freeze, with the outlines and the die area that follow
+from it, is recorded in ``rtl_freeze.rst``.
