@@ -44,6 +44,18 @@ proc output_inverter {flop} {
   return ""
 }
 
+# Each span's inverter drives at least three-fold. On run p20's routed
+# parasitics, spans of about 75 um driven by the one-fold inverters that
+# placement repair had kept read slews of 128 to 311 ps at SS, and 58 to
+# 127 ps with three-fold ones. Spans that global routing had taken round a
+# bank stayed over the 320 ps limit either way.
+proc size_inverter {inverter} {
+  set master [[$inverter getMaster] getName]
+  if {[regexp {^INVx[12]_(.*)$} $master -> flavour]} {
+    $inverter swapMaster [[ord::get_db] findMaster INVx3_$flavour]
+  }
+}
+
 # Stands bit j of the stage at (j + 1/2) / bits of the fence's height,
 # snapped to its row, and returns the unsnapped heights. The registers of
 # one row stand side by side from the fence's west edge, each with its
@@ -73,7 +85,11 @@ proc order_stage {block stage order} {
       set x [$fence xMin]
       set last_row $row_low
     }
-    foreach inst [list $flop [output_inverter $flop]] {
+    set inverter [output_inverter $flop]
+    if {$inverter ne ""} {
+      size_inverter $inverter
+    }
+    foreach inst [list $flop $inverter] {
       if {$inst eq ""} {
         continue
       }
