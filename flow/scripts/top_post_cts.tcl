@@ -102,14 +102,37 @@ proc move_buffer {buffer x y} {
 }
 
 # BUFFER CHAINS
-# A chain of clock buffers runs in a straight line from its start towards
-# its end, where the last one stands. Buffer i of a chain of count stands
-# at i / count of the way. Nets and buffers take different names, since a
-# Verilog module cannot declare a wire and an instance of one name.
+# A chain of clock buffers runs from its start to its end along two legs,
+# horizontal and vertical, where the last one stands. Buffer i of a chain of
+# count stands at i / count of the way. The corner between the legs is the
+# one that no partition covers, so that a chain into a channel runs through
+# the north strip and down the channel, where its buffers join the stream
+# fence. On the straight line of run p20 the chain to the first channel's
+# valid register crossed u_bank0, and its last buffer was cleared to the
+# bank's north edge, 152 um from the register. Nets and buffers take
+# different names, since a Verilog module cannot declare a wire and an
+# instance of one name.
 set ::chain_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+
+proc on_partition {x y} {
+  foreach box $::partition_boxes {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 proc chain_buffers {stem input output first count start_x start_y x y} {
   set block [ord::get_db_block]
+  set corner_x $x
+  set corner_y $start_y
+  if {[on_partition $corner_x $corner_y] && ![on_partition $start_x $y]} {
+    set corner_x $start_x
+    set corner_y $y
+  }
+  set first_leg [expr {abs($corner_x - $start_x) + abs($corner_y - $start_y)}]
+  set length [expr {$first_leg + abs($x - $corner_x) + abs($y - $corner_y)}]
   for {set i $first} {$i < $first + $count} {incr i} {
     set buffer [odb::dbInst_create $block $::chain_buffer ${stem}_$i]
     [$buffer findITerm A] connect $input
@@ -120,9 +143,17 @@ proc chain_buffers {stem input output first count start_x start_y x y} {
       $next setSigType CLOCK
     }
     [$buffer findITerm Y] connect $next
-    set share [expr {double($i) / $count}]
-    move_buffer $buffer [expr {round($start_x + ($x - $start_x) * $share)}] \
-      [expr {round($start_y + ($y - $start_y) * $share)}]
+    set way [expr {$length * double($i) / $count}]
+    if {$way <= $first_leg} {
+      set share [expr {$first_leg > 0 ? $way / $first_leg : 0.0}]
+      set buffer_x [expr {$start_x + ($corner_x - $start_x) * $share}]
+      set buffer_y [expr {$start_y + ($corner_y - $start_y) * $share}]
+    } else {
+      set share [expr {($way - $first_leg) / ($length - $first_leg)}]
+      set buffer_x [expr {$corner_x + ($x - $corner_x) * $share}]
+      set buffer_y [expr {$corner_y + ($y - $corner_y) * $share}]
+    }
+    move_buffer $buffer [expr {round($buffer_x)}] [expr {round($buffer_y)}]
     $buffer setPlacementStatus PLACED
     set input $next
   }
