@@ -148,11 +148,12 @@ export CTS_ARGS = -sink_clustering_enable -distance_between_buffers 40
 export TREE_REPAIR = setup hold
 
 # ROUTING
-# Global routing gives M6, the stream's layer over the banks,
-# STREAM_LAYER_ADJUSTMENT of reduction in place of the platform's 25%.
+# Global routing gives M6, the stream's layer over the banks, all its
+# tracks (top_stream_layer.tcl). Hold is repaired again on the global routes
+# with GRT_HOLD_MARGIN ps in hand.
 export MAX_ROUTING_LAYER = M7
-export STREAM_LAYER_ADJUSTMENT = 0
 export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_HOLD_MARGIN = 5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose
 

@@ -22,8 +22,4 @@ foreach net [[ord::get_db_block] getNets] {
 puts "Clock wire rules removed from $rules nets"
 
 # STREAM LAYER
-# The stream crosses each bank on M6 in straight runs with no pins, so M6
-# keeps all its tracks. At the platform's 25% reduction most channel spans
-# of the stream went round the banks through the north strip, up to 150 um
-# of lower metal for a 75 um span, with slews up to 1.8 ns.
-set_global_routing_layer_adjustment M6 $::env(STREAM_LAYER_ADJUSTMENT)
+source [file join [file dirname [info script]] top_stream_layer.tcl]
