@@ -742,9 +742,11 @@ only.
 The stream stages in the channels and the egress register place their
 registers in one bit order over a band of 102 um, with the ``m_axis_`` pins
 in the same order, so that each span crosses its bank as straight M6 wires.
-The ingress register stays beside the parser cells that it feeds. Global
-routing counts about four M6 wires to each 0.57 um routing cell over a bank,
-so the band is taller than the wires need at the full M6 pitch.
+The ingress register stays beside the parser cells that it feeds. The
+global router takes M6 for a transition layer and halves it over the banks,
+to four wires in each 0.57 um routing cell, so our global-route step gives
+M6 those tracks back over the partitions. Each span's inverter drives
+three-fold.
 
 Power grid
 ~~~~~~~~~~

@@ -167,6 +167,15 @@ export DETAILED_ROUTE_END_ITERATION = 6
 # off.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# ECO
+# top_eco.tcl swaps threshold-voltage flavours on the routed database, for
+# setup and then for hold, in at most ECO_PASSES passes each. A cell moves
+# only while the other check keeps ECO_MARGIN ps at its output, and
+# super-low cells stay within ECO_SLVT_SHARE percent, inside the 25% limit.
+export ECO_PASSES = 6
+export ECO_MARGIN = 20
+export ECO_SLVT_SHARE = 20
+
 # FILLER CELLS
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/top_fill.tcl
 

@@ -38,11 +38,22 @@ grt-qle_top: cts-qle_top
 	  $(top_orfs) run RUN_SCRIPT=$(abspath flow/scripts/top_grt.tcl) RUN_LOG_NAME_STEM=5_1_grt; \
 	fi
 
+# The ECO step swaps flavours on the detailed router's result, kept as
+# 5_2_route_drt.odb, and writes 5_2_route.odb, which the fill step reads.
 route-qle_top: grt-qle_top
-	$(top_orfs) route
+	if [ ! -e $(top_results)/5_2_route_drt.odb ] || \
+	   [ $(top_results)/5_1_grt.odb -nt $(top_results)/5_2_route_drt.odb ]; then \
+	  $(top_orfs) do-5_2_route && \
+	  mv $(top_results)/5_2_route.odb $(top_results)/5_2_route_drt.odb; \
+	fi
+	if [ ! -e $(top_results)/5_2_route.odb ] || \
+	   [ $(top_results)/5_2_route_drt.odb -nt $(top_results)/5_2_route.odb ]; then \
+	  $(top_orfs) run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=5_2_eco; \
+	fi
+	$(top_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 
-finish-qle_top: grt-qle_top
-	$(top_orfs) finish
+finish-qle_top: route-qle_top
+	$(top_orfs) do-finish do-gds
 
 # One or more flow steps without their dependencies, to restart from the
 # stage that changed, as in make step-qle_top STEP="do-cts do-grt".

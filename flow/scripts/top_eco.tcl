@@ -1,0 +1,121 @@
+# The top's ECO step on the routed database. The kit draws each cell alike in
+# every threshold-voltage flavour, with the same pins, so a swap of flavour
+# leaves every route in place. Setup and hold are repaired here by such swaps
+# alone, on parasitics extracted from the routed wires.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# FLAVOUR SWAPS
+# The resizer's own flavour swap hands every swap to the global router,
+# which is not loaded on a routed database and crashed on the first one, so
+# the swaps are made here. Each pass takes the worst path to every failing
+# endpoint and moves each cell on it one flavour faster for setup, regular
+# to low and low to super-low, or one flavour slower for hold. A cell moves
+# only while the other check keeps ECO_MARGIN ps of slack at its output.
+# Super-low cells are kept within ECO_SLVT_SHARE percent of the cells.
+set ::flavours {R L SL}
+set block [ord::get_db_block]
+set cells 0
+set ::super_low 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore]} {
+    incr cells
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      incr ::super_low
+    }
+  }
+}
+set ::super_low_limit [expr {$cells * $::env(ECO_SLVT_SHARE) / 100}]
+
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# Returns the output pins on the worst path to each failing endpoint. Path
+# objects go stale with the first swap, so the pins are named.
+proc failing_outputs {delay} {
+  set pins {}
+  set ends [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return [list [llength $ends] $pins]
+}
+
+# Swaps each cell that drives one of the pins one flavour in step, +1 faster
+# or -1 slower. Every cell is judged before the first swap, so that timing
+# updates once a pass. A swap drops the extracted parasitics of the nets on
+# the cell, and the next pass then read slacks down to -1,550 ps, so they
+# are read again.
+proc swap_flavours {pins step guard} {
+  set chosen {}
+  foreach pin_name $pins {
+    set pin [get_pins -quiet [escaped $pin_name]]
+    if {$pin eq "" || [catch {get_cells -of_objects $pin} cell]} {
+      continue
+    }
+    set name [get_full_name $cell]
+    if {[dict exists $chosen $name] ||
+        ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [get_property $cell ref_name] -> base flavour]} {
+      continue
+    }
+    set index [expr {[lsearch $::flavours $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $::flavours]} {
+      continue
+    }
+    set target $base[lindex $::flavours $index]
+    if {$target eq "${base}SL" && $::super_low >= $::super_low_limit} {
+      continue
+    }
+    if {[get_property $pin $guard] < $::env(ECO_MARGIN)} {
+      continue
+    }
+    dict set chosen $name $target
+    if {$target eq "${base}SL"} {
+      incr ::super_low
+    } elseif {$flavour eq "SL"} {
+      incr ::super_low -1
+    }
+  }
+  dict for {name target} $chosen {
+    replace_cell [get_cells [escaped $name]] $target
+  }
+  read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+  return [dict size $chosen]
+}
+
+foreach {delay step guard} {max 1 slack_min min -1 slack_max} {
+  for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
+    lassign [failing_outputs $delay] failing pins
+    if {$failing == 0} {
+      break
+    }
+    set swapped [swap_flavours $pins $step $guard]
+    puts [format "ECO %s pass %d: %d failing endpoints, %d cells swapped, %d super-low" \
+      $delay $pass $failing $swapped $::super_low]
+    if {$swapped == 0} {
+      break
+    }
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# RESULTS
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
