@@ -172,7 +172,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # setup and then for hold, in at most ECO_PASSES passes each. A cell moves
 # only while the other check keeps ECO_MARGIN ps at its output, and
 # super-low cells stay within ECO_SLVT_SHARE percent, inside the 25% limit.
-export ECO_PASSES = 6
+# On p20's routed database setup passes 4 to 6 each took three minutes and
+# freed only four to six endpoints.
+export ECO_PASSES = 4
 export ECO_MARGIN = 20
 export ECO_SLVT_SHARE = 20
 
