@@ -1,15 +1,14 @@
-# The top's ECO step on the routed database. The kit draws each cell alike in
-# every threshold-voltage flavour, with the same pins, so a swap of flavour
-# leaves every route in place. Setup and hold are repaired here by such swaps
-# alone, on parasitics extracted from the routed wires.
+# ROUTED DATABASE
+# The kit draws each cell alike in every threshold-voltage flavour, with the
+# same pins, so a swap of flavour leaves every route in place. Setup and hold
+# are repaired here by such swaps alone, on parasitics extracted from the
+# routed wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+# top_eco_parasitics.tcl extracts them in a run of its own.
 read_spef $::env(RESULTS_DIR)/5_2_eco.spef
 report_worst_slack -max
 report_worst_slack -min
