@@ -198,9 +198,14 @@ that must show each case handled.
        channel tops free of cells. Its global routing ended without
        overflow, but the queue stood just above the channel and detailed
        routing left 2,205 violations, 1,892 of them there, so the channel
-       tops are open again. Open until the top routes clean.
+       tops are open again. The global router had also halved M6 over the
+       banks as a transition layer, which sent half the spans round the
+       banks through the channel tops. With M6 restored, every span routes
+       straight, and on p20's tree detailed routing leaves 330 violations,
+       287 of them above the first channel (run p20b). Open until the top
+       routes clean.
      - top global and detailed routing, runs/qle_top_pass6.rst to
-       runs/qle_top_pass11.rst
+       runs/qle_top_pass12.rst
 
 Budgets recomputed and found to hold, as estimates until trial synthesis
 because they rest on typical-only SRAM views and estimated cell counts: the

@@ -163,7 +163,7 @@ worse, so the flow leaves them open again (commit 8055607).
 Sign-off of p20
 ---------------
 
-The whole sign-off run (``runs/signoff/qle_top.txt``) gives SIGNOFF FAIL,
+The whole sign-off run (``runs/signoff/qle_top_p20.txt``) gives SIGNOFF FAIL,
 with 22 checks passed and seven failed: size, routing, drc, lvs, slack,
 clocks and electrical. Port skew now passes, and hold passes at SS.
 

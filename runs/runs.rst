@@ -278,7 +278,25 @@ diagnosis and the fix of each.
      - 0 routed
      - 2,205 router violations, 202 DRC markers, 88 shorts
      - 14,198 placed, 15,889 final
-     - qle_top_pass11.rst, qle_top_final.png, signoff/qle_top.txt
+     - qle_top_pass11.rst, qle_top_p20.png, signoff/qle_top_p20.txt
+   * - qle_top twelfth pass p21, p19's global placement with three-fold span inverters, two-leg hook chains and open channel tops
+     - tree step, stopped in its hold repair
+     - +25.0 placed, -21.7 after the tree's setup repair
+     - 0 placed
+     - -80.2 after about 2,000 of 5,263 hold endpoints
+     -
+     -
+     -
+     - qle_top_pass12.rst
+   * - qle_top twelfth pass p20b, p20's tree with M6 restored over the banks, hold repair at global route and the ECO step
+     - final, sign-off without its routing check
+     - -134.0 before the ECO step, -63.7 after it (extracted)
+     - -22.0 ns before the ECO step, -1.84 ns after it
+     - +4.8 at global route, +0.4 after the ECO step
+     - 0
+     - 330 router violations
+     - 14,198 placed, 15,925 final
+     - qle_top_pass12.rst, qle_top_final.png, signoff/qle_top.txt
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
@@ -286,7 +304,7 @@ floorplan, pins and power grid and not to judge timing. The passes with the
 reworked parser are recorded together in ``qle_top_pass1.rst``, the sixth in
 ``qle_top_pass6.rst``, the seventh in ``qle_top_pass7.rst`` and the eighth,
 the top's first layout, in ``qle_top_pass8.rst``, the ninth in
-``qle_top_pass9.rst``, the tenth in ``qle_top_pass10.rst`` and the eleventh
-in ``qle_top_pass11.rst``. TNS of a repaired tree is the repair's sum over
+``qle_top_pass9.rst``, the tenth in ``qle_top_pass10.rst``, the eleventh
+in ``qle_top_pass11.rst`` and the twelfth in ``qle_top_pass12.rst``. TNS of a repaired tree is the repair's sum over
 endpoints. The RTL freeze, with the outlines and the die area that follow
 from it, is recorded in ``rtl_freeze.rst``.
