@@ -170,17 +170,20 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ECO
 # top_eco.tcl swaps threshold-voltage flavours on the routed database, for
-# setup, slew and then hold, in at most ECO_PASSES passes each. A cell moves
-# only while the other check keeps ECO_MARGIN ps at its output, and
-# super-low cells stay within ECO_SLVT_SHARE percent, inside the 25% limit.
-# Hold is repaired up to ECO_HOLD_TARGET ps, since the step read +0.4 ps
-# of hold on p20b's routed database where sign-off read -3.3 ps at FF.
-# On p20's routed database setup passes 4 to 6 each took three minutes and
-# freed only four to six endpoints.
-export ECO_PASSES = 4
-export ECO_MARGIN = 20
+# setup, slew and then hold, in at most ECO_PASSES passes each. Each pass
+# takes up to ECO_PATHS paths to every failing endpoint. A cell moves only
+# while the other check keeps ECO_MARGIN ps at its output. The one slew miss
+# of p20e had 19.4 ps of hold at its driver, where the margin was 20 ps.
+# A register also keeps ECO_REGISTER_MARGIN ps at its own inputs.
+# Super-low cells stay within ECO_SLVT_SHARE percent, inside the 25% limit.
+# Hold is repaired up to ECO_HOLD_TARGET ps, since the step read +3.0 ps of
+# hold on p20e's routed database where sign-off read -0.29 ps at FF.
+export ECO_PASSES = 10
+export ECO_PATHS = 20
+export ECO_MARGIN = 15
+export ECO_REGISTER_MARGIN = 6
 export ECO_SLVT_SHARE = 20
-export ECO_HOLD_TARGET = 5
+export ECO_HOLD_TARGET = 10
 
 # FILLER CELLS
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/top_fill.tcl

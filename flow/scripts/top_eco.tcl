@@ -44,13 +44,20 @@ proc escaped {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
-# Returns the output pins on the worst path to each endpoint with less than
-# target ps of slack. Path objects go stale with the first swap, so the
+# Returns the number of endpoints with less than target ps of slack and the
+# output pins on their worst paths, up to ECO_PATHS paths an endpoint. With
+# one path an endpoint, the next path to the same endpoint came up after
+# each pass, and passes 4 to 6 on p20's routed database freed only four to
+# six endpoints each. Path objects go stale with the first swap, so the
 # pins are named.
 proc failing_outputs {delay target} {
   set pins {}
-  set ends [find_timing_paths -path_delay $delay -slack_max $target -group_path_count 2000 -endpoint_path_count 1]
+  set endpoints {}
+  set paths $::env(ECO_PATHS)
+  set ends [find_timing_paths -path_delay $delay -slack_max $target \
+    -group_path_count [expr {2000 * $paths}] -endpoint_path_count $paths -unique_paths_to_endpoint]
   foreach end $ends {
+    dict set endpoints [get_full_name [get_property $end endpoint]] 1
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] eq "output"} {
@@ -58,7 +65,7 @@ proc failing_outputs {delay target} {
       }
     }
   }
-  return [list [llength $ends] $pins]
+  return [list [dict size $endpoints] $pins]
 }
 
 # Returns the driver output of every pin over its slew limit. OpenSTA gives
@@ -88,6 +95,31 @@ proc slew_outputs {} {
   return [list [llength $pins] $pins]
 }
 
+# A register's flavour also sets its own setup and hold times, which differ
+# by up to about 5 ps between neighbouring flavours in the kit's tables. In
+# a trial on p20e's routed database a hold pass moved an ingress register
+# to the regular flavour and left its scan input with 1.9 ps, the step's
+# worst hold. So a register moves only while its inputs keep
+# ECO_REGISTER_MARGIN ps of hold, and of setup too when it moves slower.
+proc inputs_keep_margin {cell step} {
+  if {[get_pins -quiet [escaped [get_full_name $cell]]/CLK] eq ""} {
+    return 1
+  }
+  set checks [expr {$step > 0 ? {slack_min} : {slack_min slack_max}}]
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      continue
+    }
+    foreach check $checks {
+      set slack [get_property $pin $check]
+      if {[string is double -strict $slack] && $slack < $::env(ECO_REGISTER_MARGIN)} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # Swaps each cell that drives one of the pins one flavour in step, +1 faster
 # or -1 slower. Every cell is judged before the first swap, so that timing
 # updates once a pass. A swap drops the extracted parasitics of the nets on
@@ -113,7 +145,7 @@ proc swap_flavours {pins step guard} {
     if {$target eq "${base}SL" && $::super_low >= $::super_low_limit} {
       continue
     }
-    if {[get_property $pin $guard] < $::env(ECO_MARGIN)} {
+    if {[get_property $pin $guard] < $::env(ECO_MARGIN) || ![inputs_keep_margin $cell $step]} {
       continue
     }
     dict set chosen $name $target
