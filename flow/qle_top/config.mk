@@ -154,6 +154,11 @@ export TREE_REPAIR = setup hold
 export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_HOLD_MARGIN = 5
+
+# The global-route step hangs the register tree on this buffer of the gate
+# tree, which feeds the parser's and the ingress stage's clock gates in
+# p20's tree, so that paths between the two trees share its clock path.
+export TRUNK_SOURCE = clkbuf_1_0_1_core_clk
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose
 

@@ -3,6 +3,15 @@
 # (EST-0005), so this step routes once and writes the guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
+
+# CLOCK TRUNK
+# On p20's tree, a trial at the tree stage read setup of -16.0 ps and
+# -0.02 ns with the register tree hung on TRUNK_SOURCE, against -41.6 ps
+# and -0.31 ns as built. Hold is repaired below.
+source [file join [file dirname [info script]] top_clock_trunk.tcl]
+set_propagated_clock [all_clocks]
+hang_register_tree [register_chain] $::env(TRUNK_SOURCE)
+
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # GLOBAL ROUTE
