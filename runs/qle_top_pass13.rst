@@ -205,7 +205,7 @@ under a pending row. Routing, drc and lvs pass all their own items and
 fail only on the three rows whose misses are gone, for routing, DRC and
 the shorts of the GDS trace, which the run asks to remove. This commit
 removes them and brings the other rows to p20e's figures. A second whole
-run on p20e with the rows so changed (``runs/signoff/qle_top.txt``) ends
+run on p20e with the rows so changed (``runs/signoff/qle_top_p20e_open.txt``) ends
 SIGNOFF OPEN: 26 checks pass, routing, drc and lvs among them, and slack,
 clocks, electrical and size stay open under their rows.
 

@@ -314,7 +314,16 @@ diagnosis and the fix of each.
      - 0
      - none left by the router, none in sign-off
      - 15,925 final
-     - qle_top_pass13.rst, qle_top_final.png, signoff/qle_top_p20e.txt
+     - qle_top_pass13.rst, signoff/qle_top_p20e.txt, signoff/qle_top_p20e_open.txt
+   * - qle_top fourteenth pass p20f, p20e's detailed routing through the ECO step with 20 paths to each endpoint, finish and the whole sign-off
+     - final, whole sign-off
+     - -134.0 before the ECO step, -55.3 after it (sign-off)
+     - -22.1 ns before the ECO step, -1.08 ns after it
+     - -0.3 (sign-off, FF)
+     - 0
+     - none left by the router, none in sign-off
+     - 15,925 final
+     - qle_top_pass14.rst, qle_top_final.png, signoff/qle_top.txt
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
@@ -323,7 +332,8 @@ reworked parser are recorded together in ``qle_top_pass1.rst``, the sixth in
 ``qle_top_pass6.rst``, the seventh in ``qle_top_pass7.rst`` and the eighth,
 the top's first layout, in ``qle_top_pass8.rst``, the ninth in
 ``qle_top_pass9.rst``, the tenth in ``qle_top_pass10.rst``, the eleventh
-in ``qle_top_pass11.rst``, the twelfth in ``qle_top_pass12.rst`` and the
-thirteenth in ``qle_top_pass13.rst``. TNS of a repaired tree is the
+in ``qle_top_pass11.rst``, the twelfth in ``qle_top_pass12.rst``, the
+thirteenth in ``qle_top_pass13.rst`` and the fourteenth in
+``qle_top_pass14.rst``. TNS of a repaired tree is the
 repair's sum over endpoints. The RTL freeze, with the outlines and the die area that follow
 from it, is recorded in ``rtl_freeze.rst``.

@@ -32,11 +32,11 @@ qle_top,core_area_um2,89392.3
 qle_top,die_area_um2,90935.9
 qle_top,excepted_endpoints,332
 qle_top,exceptions,14
-qle_top,hold_slack_ns,-0.000294
+qle_top,hold_slack_ns,-0.0003
 qle_top,max_delays_ns,1.25
 qle_top,period_ns,1.25
-qle_top,power_mw,127.761
-qle_top,setup_slack_ns,-0.06372
+qle_top,power_mw,127.779
+qle_top,setup_slack_ns,-0.05532
 qle_top,synth_cells,79957
 qle_top,timed_endpoints,77740
 qle_top,wire_length_um,1.42964e+06
