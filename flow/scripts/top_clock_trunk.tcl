@@ -67,8 +67,13 @@ proc hang_register_tree {chain source} {
     [[lindex $chain $count] findITerm A] connect $source_net
   }
   foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
+    set net [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
   }
+  # Estimate the changed nets once more, since the repairs that follow
+  # stopped with EST-0104 on their stale placement estimate.
+  estimate_parasitics -placement
   puts [format "Clock trunk: %s at %.1f ps, wire %.1f ps, %d chain buffers taken out" \
     $source $target $wire $count]
 }
