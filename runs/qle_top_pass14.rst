@@ -67,7 +67,10 @@ The whole run (``runs/signoff/qle_top.txt``) took 41 minutes and ends
 SIGNOFF FAIL: 26 checks pass, size and clocks stay open under their rows,
 and slack fails on two hold misses at FF that had no row, since p20e's
 hold row had been taken out on the step's reading of +3.0 ps. The row is
-back in ``signoff/pending`` with p20f's figure. Electrical passes at every
+back in ``signoff/pending`` with p20f's figure, and a run of the timing
+group alone on p20f (``runs/signoff/qle_top_p20f_timing.txt``, 31 minutes)
+ends SIGNOFF PARTIAL with slack and clocks open under their rows and
+parasitics, electrical, corners, SDC, constrained and exceptions passed. Electrical passes at every
 corner, and routing, drc and lvs pass on the routed database of p20e.
 
 .. list-table::
@@ -194,3 +197,35 @@ The global-route step now makes this change before its hold repair
 point nearest the source's arrival, measures the new wire's delay and
 moves the connection down the chain by that much. On p20's tree it took
 five buffers out.
+
+Run p22
+-------
+
+Run p22 takes p20's placement and tree through the global-route step of
+this pass, which took five buffers out of the register tree's chain as in
+the trial, and then through 20 rounds of detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - p20b
+     - p22
+   * - setup WNS and TNS at SS
+     - -84.8 ps, -6.53 ns
+     - -75.2 ps, -3.85 ns
+   * - hold endpoints repaired, buffers
+     - 219, 166
+     - 271, 97
+   * - hold after the repair
+     - +4.8 ps
+     - +5.0 ps
+   * - slew misses
+     - 44
+     - 48
+   * - overflow
+     - none
+     - none
+
+The gain at global route is 9.6 ps of WNS and 41% of TNS, against 25.6 ps
+and 92% at the tree stage.
