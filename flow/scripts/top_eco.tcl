@@ -18,12 +18,12 @@ puts "max slew violations [sta::max_slew_violation_count]"
 # FLAVOUR SWAPS
 # The resizer's own flavour swap hands every swap to the global router,
 # which is not loaded on a routed database and crashed on the first one, so
-# the swaps are made here. Each setup pass takes the worst path to every
-# failing endpoint and moves each cell on it one flavour faster, regular to
-# low and low to super-low. Each slew pass moves the driver of every pin
+# the swaps are made here. Each setup pass takes the worst paths to every
+# failing endpoint and moves each cell on them one flavour faster, regular
+# to low and low to super-low. Each slew pass moves the driver of every pin
 # over its slew limit one flavour faster. Each hold pass takes the worst
-# path to every endpoint with less than ECO_HOLD_TARGET ps of hold slack
-# and moves each cell on it one flavour slower. A cell moves only while the
+# paths to every endpoint with less than ECO_HOLD_TARGET ps of hold slack
+# and moves each cell on them one flavour slower. A cell moves only while the
 # other check keeps ECO_MARGIN ps of slack at its output. Super-low cells
 # are kept within ECO_SLVT_SHARE percent of the cells.
 set ::flavours {R L SL}
