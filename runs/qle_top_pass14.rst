@@ -20,8 +20,8 @@ paths from ``u_stream_ingress/out_data[194]`` into the frame parser kept
 four regular-flavour cells.
 
 The slew miss at ``u_distributor/_289_`` is driven by an ``INVx3`` at the
-low flavour with 19.4 ps of hold at its output, just under the step's
-20 ps guard.
+low flavour, which had 19.4 ps of hold at its output in a trial of the
+step, just under its 20 ps guard.
 
 ECO step of p20f
 ----------------
@@ -67,11 +67,12 @@ The whole run (``runs/signoff/qle_top.txt``) took 41 minutes and ends
 SIGNOFF FAIL: 26 checks pass, size and clocks stay open under their rows,
 and slack fails on two hold misses at FF that had no row, since p20e's
 hold row had been taken out on the step's reading of +3.0 ps. The row is
-back in ``signoff/pending`` with p20f's figure, and a run of the timing
-group alone on p20f (``runs/signoff/qle_top_p20f_timing.txt``, 31 minutes)
-ends SIGNOFF PARTIAL with slack and clocks open under their rows and
-parasitics, electrical, corners, SDC, constrained and exceptions passed. Electrical passes at every
-corner, and routing, drc and lvs pass on the routed database of p20e.
+back in ``signoff/pending`` with p20f's figure. A run of the timing group
+alone on p20f (``runs/signoff/qle_top_p20f_timing.txt``, 31 minutes) then
+ends SIGNOFF PARTIAL, with slack and clocks open under their rows and
+parasitics, electrical, corners, SDC, constrained and exceptions passed.
+Electrical passes at every corner in both runs, and routing, drc and lvs
+pass on the routed database of p20e.
 
 .. list-table::
    :header-rows: 1
