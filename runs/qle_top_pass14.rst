@@ -230,3 +230,49 @@ the trial, and then through 20 rounds of detailed routing.
 
 The gain at global route is 9.6 ps of WNS and 41% of TNS, against 25.6 ps
 and 92% at the tree stage.
+
+Detailed routing of p22 took 1 h 31 min on 8 threads and 42.8 GB at its
+peak, and ends without a violation after round 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rounds
+     - violations after each round
+   * - 0 to 5
+     - 53,289, 13,487, 12,284, 1,808, 945, 419
+   * - 6 to 16
+     - 324, 308, 236, 218, 164, 93, 10, 5, 5, 5, 0
+
+The ECO step of this pass then read, on p22's extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO step
+     - p20f
+     - p22
+   * - setup before the step, WNS and TNS
+     - -134.0 ps, -22.1 ns
+     - -123.3 ps, -20.2 ns
+   * - hold and slew misses before the step
+     - -14.1 ps, 209
+     - -28.0 ps, 183
+   * - failing endpoints before setup passes 2 and 10
+     - 109, 49
+     - 109, 34
+   * - setup after the step, WNS and TNS
+     - -55.3 ps, -1.08 ns
+     - -57.3 ps, -0.70 ns
+   * - hold after the step
+     - +3.0 ps
+     - -8.6 ps, 89 endpoints under 10 ps
+   * - slew misses after the step
+     - none
+     - 6
+
+The shared trunk cut the routed TNS by a third and the failing endpoints
+before the last setup pass from 49 to 34, but not the worst path. Hold
+after routing read -28.0 ps against -14.1 ps, and the hold passes left 89
+endpoints under their target with no cell on their paths free to move
+slower. So p20f stays the top's reference layout.
