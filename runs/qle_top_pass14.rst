@@ -231,7 +231,8 @@ the trial, and then through 20 rounds of detailed routing.
 The gain at global route is 9.6 ps of WNS and 41% of TNS, against 25.6 ps
 and 92% at the tree stage.
 
-Detailed routing of p22 took 1 h 31 min on 8 threads and 42.8 GB at its
+Its layout (``runs/qle_top_p22.png``) keeps p20's placement. Detailed
+routing of p22 took 1 h 31 min on 8 threads and 42.8 GB at its
 peak, and ends without a violation after round 16.
 
 .. list-table::
