@@ -277,3 +277,13 @@ before the last setup pass from 49 to 34, but not the worst path. Hold
 after routing read -28.0 ps against -14.1 ps, and the hold passes left 89
 endpoints under their target with no cell on their paths free to move
 slower. So p20f stays the top's reference layout.
+
+The whole sign-off run on p22 (``runs/signoff/qle_top_p22.txt``, with
+p20f's pending rows) ends SIGNOFF FAIL: 25 checks pass, routing, drc and
+lvs among them, electrical fails, and size, slack and clocks stay open. It
+reads
+-57.3 ps of setup on 37 endpoints, -0.70 ns in all, with the same worst
+path as p20f, and -7.4 ps of hold at FF on five endpoints, the worst from
+``u_bank1``'s ``res_valid`` into the merge's queue count. Six pins exceed
+the slew limit at SS, the worst the distributor's ``_361_`` at 0.371 ns. The clock pin of the first channel stage's valid
+register reads 88.1 ps at TT, against 70.1 ps on p20f.

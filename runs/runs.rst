@@ -324,15 +324,15 @@ diagnosis and the fix of each.
      - none left by the router, none in sign-off
      - 15,925 final
      - qle_top_pass14.rst, qle_top_final.png, signoff/qle_top.txt
-   * - qle_top fourteenth pass p22, p20's tree with the register tree hung on the gate tree at global route, 20 rounds of detailed routing and the ECO step
-     - ECO step
-     - -123.3 before the ECO step, -57.3 after it (extracted)
+   * - qle_top fourteenth pass p22, p20's tree with the register tree hung on the gate tree at global route, 20 rounds of detailed routing, the ECO step, finish and the whole sign-off
+     - final, whole sign-off
+     - -123.3 before the ECO step, -57.3 after it (sign-off)
      - -20.2 ns before the ECO step, -0.70 ns after it
-     - +5.0 at global route, -8.6 after the ECO step
+     - +5.0 at global route, -7.4 (sign-off, FF)
      - 0
-     - none left by the router
-     -
-     - qle_top_pass14.rst, qle_top_p22.png
+     - none left by the router, none in sign-off
+     - 15,925 final
+     - qle_top_pass14.rst, qle_top_p22.png, signoff/qle_top_p22.txt
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
