@@ -159,6 +159,10 @@ export GRT_HOLD_MARGIN = 5
 # tree, which feeds the parser's and the ingress stage's clock gates in
 # p20's tree, so that paths between the two trees share its clock path.
 export TRUNK_SOURCE = clkbuf_1_0_1_core_clk
+
+# It then evens out every clock gate whose leaf buffers spread more than
+# BALANCE_SPREAD ps at SS on placement parasitics.
+export BALANCE_SPREAD = 30
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose
 

@@ -11,6 +11,7 @@ load_design 4_cts.odb 4_cts.sdc
 source [file join [file dirname [info script]] top_clock_trunk.tcl]
 set_propagated_clock [all_clocks]
 hang_register_tree [register_chain] $::env(TRUNK_SOURCE)
+source [file join [file dirname [info script]] top_clock_balance.tcl]
 
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
