@@ -6,7 +6,8 @@
 # 645 ps. Below each gate whose leaves spread more than BALANCE_SPREAD ps,
 # every early leaf buffer gets delay buffers ahead of it until it meets the
 # latest leaf, and the gate is then hooked again so that its registers' mean
-# arrival meets the target of the tree step.
+# arrival meets the target of the tree step. The new buffers are left for
+# the caller to legalize.
 source [file join [file dirname [info script]] top_clock_chains.tcl]
 
 proc leaf_arrivals {root} {
@@ -109,7 +110,3 @@ foreach gate $balanced {
     [expr {[mean_arrival $sinks] - $clock_arrival}]]
 }
 hook_passes $hooks $tree_nets $target 25.0
-global_connect
-source $::env(PRE_DETAIL_PLACE_TCL)
-detailed_placement {*}$::env(LEGALIZER_REACH)
-estimate_parasitics -placement

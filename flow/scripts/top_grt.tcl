@@ -12,6 +12,10 @@ source [file join [file dirname [info script]] top_clock_trunk.tcl]
 set_propagated_clock [all_clocks]
 hang_register_tree [register_chain] $::env(TRUNK_SOURCE)
 source [file join [file dirname [info script]] top_clock_balance.tcl]
+global_connect
+source $::env(PRE_DETAIL_PLACE_TCL)
+detailed_placement {*}$::env(LEGALIZER_REACH)
+estimate_parasitics -placement
 
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 

@@ -207,6 +207,7 @@ foreach net [$block getNets] {
   dict set hooks [$net getName] [list $place [lindex [walk_clock $net] 1] 60.0]
 }
 hook_passes $hooks $tree_nets $target 25.0
+source [file join [file dirname [info script]] top_clock_balance.tcl]
 global_connect
 detailed_placement
 
