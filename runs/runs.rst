@@ -333,6 +333,15 @@ diagnosis and the fix of each.
      - none left by the router, none in sign-off
      - 15,925 final
      - qle_top_pass14.rst, qle_top_p22.png, signoff/qle_top_p22.txt
+   * - qle_top fifteenth pass p23, p20's tree with the register tree hung and five clock gates balanced at global route, 14 rounds of detailed routing, the ECO step, finish and the whole sign-off
+     - final, whole sign-off
+     - -77.5 at global route, -127.3 before the ECO step, -48.5 after it (sign-off)
+     - -3.23 ns at global route, -14.9 ns before the ECO step, -0.47 ns after it
+     - +4.8 at global route, -17.7 (sign-off, FF)
+     - 0
+     - none left by the router, none in sign-off
+     - 16,128 final
+     - qle_top_pass15.rst, qle_top_p23.png, signoff/qle_top_p23.txt
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
