@@ -32,12 +32,16 @@ proc pad_leaf {net count} {
   set input [$driver findITerm A]
   set feed [$input getNet]
   set name [string map {/ _ . _ \\ {} [ _ ] _} [$driver getName]]_pad
-  set padded [odb::dbNet_create $block ${name}_net_$count]
+  set first 1
+  while {[$block findInst ${name}_$first] ne "NULL"} {
+    incr first
+  }
+  set padded [odb::dbNet_create $block ${name}_net_[expr {$first + $count - 1}]]
   $padded setSigType CLOCK
   $input disconnect
   $input connect $padded
   lassign [$driver getLocation] x y
-  chain_buffers $name $feed $padded 1 $count $x $y $x $y
+  chain_buffers $name $feed $padded $first $count $x $y $x $y
 }
 
 proc branch_net {gate} {
