@@ -155,12 +155,14 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_HOLD_MARGIN = 5
 
-# The global-route step hangs the register tree on this buffer of the gate
-# tree, which feeds the parser's and the ingress stage's clock gates in
-# p20's tree, so that paths between the two trees share its clock path.
-export TRUNK_SOURCE = clkbuf_1_0_1_core_clk
+# The global-route step can hang the register tree on TRUNK_SOURCE, a
+# buffer of the gate tree, so that paths between the two trees share its
+# clock path. On p20's tree, hung on clkbuf_1_0_1_core_clk, setup at the
+# tree stage went from -41.6 to -16.0 ps, but on the tree of this flow (run
+# p24) from -2.1 to -16.6 ps, so the tree stays as built.
+export TRUNK_SOURCE =
 
-# It then evens out every clock gate whose leaf buffers spread more than
+# The step evens out every clock gate whose leaf buffers spread more than
 # BALANCE_SPREAD ps at SS on placement parasitics.
 export BALANCE_SPREAD = 30
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl

@@ -4,13 +4,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
-# CLOCK TRUNK
-# On p20's tree, a trial at the tree stage read setup of -16.0 ps and
-# -0.02 ns with the register tree hung on TRUNK_SOURCE, against -41.6 ps
-# and -0.31 ns as built. Hold is repaired below.
+# CLOCK TRUNK AND GATE BALANCE
+# The register tree hangs on TRUNK_SOURCE where the configuration names
+# one. Hold is repaired below.
 source [file join [file dirname [info script]] top_clock_trunk.tcl]
 set_propagated_clock [all_clocks]
-hang_register_tree [register_chain] $::env(TRUNK_SOURCE)
+if {$::env(TRUNK_SOURCE) ne ""} {
+  hang_register_tree [register_chain] $::env(TRUNK_SOURCE)
+}
 source [file join [file dirname [info script]] top_clock_balance.tcl]
 global_connect
 source $::env(PRE_DETAIL_PLACE_TCL)
