@@ -110,7 +110,7 @@ Run p23
 -------
 
 Run p23 takes p20's placement and tree through the global-route step of
-this pass, which hangs the register tree as in run p22 and then balances
+commit f617ffb, which hangs the register tree as in run p22 and then balances
 the five gates above, and on through detailed routing and the ECO step of
 commit 4dc5c0e.
 
@@ -281,3 +281,35 @@ p21 had been stopped in the same step's hold repair, which had stood at
    * - time on the step
      - 1 h 29 min on 8 threads until stopped
      - 1 h 07 min on 6 threads, 3.9 GB
+
+On p24's tree the global-route step at first hung the register tree as on
+p20's, and a trial at the tree stage read setup of -16.6 ps with the hang
+against -2.1 ps without it. The hang now runs only where
+``TRUNK_SOURCE`` names a buffer, and the configuration names none. The
+global-route step's gate balance found one gate over 30 ps on p24's tree,
+the merge's take gate at 705 to 800 ps, which the tree step had padded
+with 19 buffers already, and padded it with 25 more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - p23
+     - p24
+   * - setup WNS and TNS at SS
+     - -77.5 ps, -3.23 ns
+     - -74.3 ps, -7.19 ns
+   * - hold endpoints repaired, buffers
+     - 813, 128
+     - 662, 43
+   * - hold after the repair
+     - +4.8 ps
+     - -0.27 ps
+   * - slew misses
+     - 46
+     - 48
+   * - overflow
+     - none
+     - none
+
+Run p24 goes on to detailed routing with the flow of this commit.

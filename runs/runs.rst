@@ -342,6 +342,15 @@ diagnosis and the fix of each.
      - none left by the router, none in sign-off
      - 16,128 final
      - qle_top_pass15.rst, qle_top_p23.png, signoff/qle_top_p23.txt
+   * - qle_top fifteenth pass p24, p21's placement through the tree step with the gate balance and the global-route step without the register-tree hang
+     - global route
+     - -0.3 after the tree step's setup repair, -74.3 at global route
+     - -7.19 ns at global route
+     - +10.0 after the tree step's hold repair (6,532 buffers), -0.27 at global route
+     - 0
+     -
+     -
+     - qle_top_pass15.rst
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
