@@ -312,4 +312,47 @@ with 19 buffers already, and padded it with 25 more.
      - none
      - none
 
-Run p24 goes on to detailed routing with the flow of this commit.
+Detailed routing of p24 took 1 h 25 min on 8 threads and 43.3 GB at its
+peak, and ends without a violation after round 8. This is the first
+routed top from the placement and tree steps of the flow as committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rounds
+     - violations after each round
+   * - 0 to 8
+     - 51,544, 11,467, 10,055, 697, 92, 29, 13, 13, 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO step
+     - p20f
+     - p23
+     - p24
+   * - setup before the step, WNS and TNS
+     - -134.0 ps, -22.1 ns
+     - -127.3 ps, -14.9 ns
+     - -140.3 ps, -21.3 ns
+   * - hold and slew misses before the step
+     - -14.1 ps, 209
+     - -39.0 ps, 203
+     - -33.1 ps, 112
+   * - setup after the step, WNS and TNS
+     - -55.3 ps, -1.08 ns
+     - -48.5 ps, -0.47 ns
+     - -41.1 ps, -1.01 ns
+   * - hold after the step
+     - +3.0 ps
+     - -19.8 ps, 161 endpoints under 10 ps
+     - -23.6 ps, 707 endpoints under 10 ps
+   * - slew misses after the step
+     - none
+     - 17
+     - 58
+
+The ECO step's slew passes left nine slew misses on p24, and its hold
+passes, which move cells to slower flavours, raised them to 58. Setup
+reads the best WNS of the three, but hold and slew rule p24 out as the
+reference too. It was not taken through the whole sign-off in this pass.
