@@ -352,6 +352,10 @@ routed top from the placement and tree steps of the flow as committed.
      - 17
      - 58
 
+Its layout (``runs/qle_top_p24.png``) shows the open channel tops of this
+flow, with the merge's cells down the top of the first channel, and
+10.2% of its 98,566 cells are super-low.
+
 The ECO step's slew passes left nine slew misses on p24, and its hold
 passes, which move cells to slower flavours, raised them to 58. Setup
 reads the best WNS of the three, but hold and slew rule p24 out as the

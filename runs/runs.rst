@@ -350,7 +350,7 @@ diagnosis and the fix of each.
      - 0
      - none left by the router
      -
-     - qle_top_pass15.rst
+     - qle_top_pass15.rst, qle_top_p24.png
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
