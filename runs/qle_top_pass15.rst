@@ -359,4 +359,42 @@ flow, with the merge's cells down the top of the first channel, and
 The ECO step's slew passes left nine slew misses on p24, and its hold
 passes, which move cells to slower flavours, raised them to 58. Setup
 reads the best WNS of the three, but hold and slew rule p24 out as the
-reference too. It was not taken through the whole sign-off in this pass.
+reference too.
+
+The whole sign-off run on p24 (``runs/signoff/qle_top_p24.txt``, with
+p20f's pending rows and without recording its figures) ends SIGNOFF FAIL:
+25 checks pass, routing, drc, lvs and ir among them, and the scan shift
+simulation passes all eight chains on its final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - p20f
+     - p24
+   * - setup at SS, WNS, endpoints and TNS
+     - -55.3 ps, 47, -1.08 ns
+     - -41.1 ps, 48, -1.01 ns
+   * - worst setup path
+     - ``second_data[330]`` to ``search[9]``
+     - the ingress stage's ``out_data[98]`` to the frame parser's ``first_next_offset[2]``
+   * - hold at FF, worst, endpoints and sum
+     - -0.3 ps, 2
+     - -22.9 ps, 276, -2.11 ns, the worst from the second channel stage into the third
+   * - hold at TT
+     - met
+     - -6.9 ps on 15 endpoints, with no pending row
+   * - slew misses at SS
+     - none
+     - 58, worst the second channel stage's scan inputs at 0.412 ns
+   * - clock pins over 60 ps of slew at TT
+     - one, 70.1 ps
+     - none, so the pending row for it fails as stale
+   * - power
+     - 127.8 mW
+     - 131.4 mW
+
+The two-leg hook chains clear the clock slew miss that p20's tree left at
+the first channel stage's valid register. The record check fails too,
+since the run compares its cell area, power and wire length with p20f's
+recorded figures.

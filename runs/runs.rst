@@ -342,15 +342,15 @@ diagnosis and the fix of each.
      - none left by the router, none in sign-off
      - 16,128 final
      - qle_top_pass15.rst, qle_top_p23.png, signoff/qle_top_p23.txt
-   * - qle_top fifteenth pass p24, p21's placement through the tree step with the gate balance, the global-route step without the register-tree hang, 9 rounds of detailed routing and the ECO step
-     - detailed routing and the ECO step
-     - -0.3 after the tree step's setup repair, -74.3 at global route, -140.3 before the ECO step, -41.1 after it
+   * - qle_top fifteenth pass p24, p21's placement through the tree step with the gate balance, the global-route step without the register-tree hang, 9 rounds of detailed routing, the ECO step, finish and the whole sign-off
+     - final, whole sign-off
+     - -0.3 after the tree step's setup repair, -74.3 at global route, -140.3 before the ECO step, -41.1 after it (sign-off)
      - -7.19 ns at global route, -21.3 ns before the ECO step, -1.01 ns after it
-     - +10.0 after the tree step's hold repair (6,532 buffers), -0.27 at global route, -23.6 after the ECO step
+     - +10.0 after the tree step's hold repair (6,532 buffers), -0.27 at global route, -22.9 (sign-off, FF)
      - 0
-     - none left by the router
-     -
-     - qle_top_pass15.rst, qle_top_p24.png
+     - none left by the router, none in sign-off
+     - 16,369 final
+     - qle_top_pass15.rst, qle_top_p24.png, signoff/qle_top_p24.txt
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
