@@ -127,13 +127,14 @@ proc inputs_keep_margin {cell step} {
 # are read again.
 proc swap_flavours {pins step guard} {
   set chosen {}
+  set ::previous {}
   foreach pin_name $pins {
     set pin [get_pins -quiet [escaped $pin_name]]
     if {$pin eq "" || [catch {get_cells -of_objects $pin} cell]} {
       continue
     }
     set name [get_full_name $cell]
-    if {[dict exists $chosen $name] ||
+    if {[dict exists $chosen $name] || [dict exists $::held $name] ||
         ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [get_property $cell ref_name] -> base flavour]} {
       continue
     }
@@ -149,6 +150,7 @@ proc swap_flavours {pins step guard} {
       continue
     }
     dict set chosen $name $target
+    dict set ::previous $name [get_property $cell ref_name]
     if {$target eq "${base}SL"} {
       incr ::super_low
     } elseif {$flavour eq "SL"} {
@@ -162,6 +164,31 @@ proc swap_flavours {pins step guard} {
   return [dict size $chosen]
 }
 
+# A hold pass that made p24's routed database slower left 58 pins over
+# their slew limit, from 9 after the slew passes. So each cell that a hold
+# pass moved slower and that then drives a pin over its limit goes back to
+# its flavour and stays there.
+set ::held {}
+proc restore_slew {} {
+  set restored 0
+  foreach pin_name [lindex [slew_outputs] 1] {
+    set name [get_full_name [get_cells -of_objects [get_pins [escaped $pin_name]]]]
+    if {[dict exists $::previous $name] && ![dict exists $::held $name]} {
+      set flavour [dict get $::previous $name]
+      replace_cell [get_cells [escaped $name]] $flavour
+      if {[string match *_SL $flavour]} {
+        incr ::super_low
+      }
+      dict set ::held $name 1
+      incr restored
+    }
+  }
+  if {$restored} {
+    read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+  }
+  return $restored
+}
+
 foreach {check step guard} {setup 1 slack_min slew 1 slack_min hold -1 slack_max} {
   for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     switch $check {
@@ -173,8 +200,9 @@ foreach {check step guard} {setup 1 slack_min slew 1 slack_min hold -1 slack_max
       break
     }
     set swapped [swap_flavours $pins $step $guard]
-    puts [format "ECO %s pass %d: %d failing, %d cells swapped, %d super-low" \
-      $check $pass $failing $swapped $::super_low]
+    set restored [expr {$check eq "hold" ? [restore_slew] : 0}]
+    puts [format "ECO %s pass %d: %d failing, %d cells swapped, %d restored for slew, %d super-low" \
+      $check $pass $failing $swapped $restored $::super_low]
     if {$swapped == 0} {
       break
     }
