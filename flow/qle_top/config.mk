@@ -150,10 +150,18 @@ export TREE_REPAIR = setup hold
 # ROUTING
 # Global routing gives M6, the stream's layer over the banks, all its
 # tracks (top_stream_layer.tcl). Hold is repaired again on the global routes
-# with GRT_HOLD_MARGIN ps in hand.
+# with GRT_HOLD_MARGIN ps in hand, and the stream stages' data registers
+# with a hold uncertainty of STREAM_HOLD_UNCERTAINTY ps, the SDC's 10 ps and
+# 25 more. After routing, run p24 still missed hold by up to 8.6 ps outside
+# the stream with a margin of 5 ps.
 export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
-export GRT_HOLD_MARGIN = 5
+export GRT_HOLD_MARGIN = 10
+export STREAM_HOLD_UNCERTAINTY = 35
+
+# Drivers of pins over their slew limit on the global routes move up one
+# drive strength a pass, in up to GRT_SLEW_PASSES passes.
+export GRT_SLEW_PASSES = 3
 
 # The global-route step can hang the register tree on TRUNK_SOURCE, a
 # buffer of the gate tree, so that paths between the two trees share its

@@ -39,10 +39,7 @@ foreach inst [$block getInsts] {
   }
 }
 set ::super_low_limit [expr {$cells * $::env(ECO_SLVT_SHARE) / 100}]
-
-proc escaped {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
+source [file join [file dirname [info script]] top_slew.tcl]
 
 # Returns the number of endpoints with less than target ps of slack and the
 # output pins on their worst paths, up to ECO_PATHS paths an endpoint. With
@@ -66,33 +63,6 @@ proc failing_outputs {delay target} {
     }
   }
   return [list [dict size $endpoints] $pins]
-}
-
-# Returns the driver output of every pin over its slew limit. OpenSTA gives
-# the violators only as a report, which is read back from a file.
-proc slew_outputs {} {
-  set report $::env(REPORTS_DIR)/5_2_eco_slew.rpt
-  report_check_types -max_slew -violators > $report
-  set pins {}
-  set stream [open $report]
-  while {[gets $stream line] >= 0} {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    set pin [get_pins -quiet [escaped $name]]
-    if {$pin eq ""} {
-      continue
-    }
-    if {[get_property $pin direction] ne "output"} {
-      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    }
-    foreach driver $pin {
-      lappend pins [get_full_name $driver]
-    }
-  }
-  close $stream
-  set pins [lsort -unique $pins]
-  return [list [llength $pins] $pins]
 }
 
 # A register's flavour also sets its own setup and hold times, which differ
@@ -171,7 +141,7 @@ proc swap_flavours {pins step guard} {
 set ::held {}
 proc restore_slew {} {
   set restored 0
-  foreach pin_name [lindex [slew_outputs] 1] {
+  foreach pin_name [lindex [slew_outputs $::env(REPORTS_DIR)/5_2_eco_slew.rpt] 1] {
     set name [get_full_name [get_cells -of_objects [get_pins [escaped $pin_name]]]]
     if {[dict exists $::previous $name] && ![dict exists $::held $name]} {
       set flavour [dict get $::previous $name]
@@ -193,7 +163,7 @@ foreach {check step guard} {setup 1 slack_min slew 1 slack_min hold -1 slack_max
   for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     switch $check {
       setup {lassign [failing_outputs max 0] failing pins}
-      slew {lassign [slew_outputs] failing pins}
+      slew {lassign [slew_outputs $::env(REPORTS_DIR)/5_2_eco_slew.rpt] failing pins}
       hold {lassign [failing_outputs min $::env(ECO_HOLD_TARGET)] failing pins}
     }
     if {$failing == 0} {

@@ -36,7 +36,60 @@ global_route_stock -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS) \
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+
+# STREAM STAGES
+# In run p24 routing moved the hold of the channel stages' data registers by
+# up to 35 ps from their global routes (channel2 to channel3 went from +12.1
+# to -22.9 ps at FF), since their clocks come down separate branches. Their
+# data paths have over 600 ps of setup slack, so they are repaired again with
+# a hold uncertainty of STREAM_HOLD_UNCERTAINTY ps on their clock pins. The
+# scan inputs, which stay inside a stage, are left out of that repair, and
+# both settings are undone after it.
+set stream_clocks {}
+set stream_scan {}
+foreach stage {u_stream_channel1 u_stream_channel2 u_stream_channel3 u_stream_egress} {
+  foreach cell [get_cells $stage/out_*] {
+    lappend stream_clocks [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+    lappend stream_scan [get_pins -of_objects $cell -filter "lib_pin_name==SI"]
+  }
+}
+set_clock_uncertainty -hold $::env(STREAM_HOLD_UNCERTAINTY) $stream_clocks
+set_false_path -hold -to $stream_scan
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+unset_path_exceptions -hold -to $stream_scan
+unset_clock_uncertainty -hold $stream_clocks
 global_route -start_incremental
+source $::env(PRE_DETAIL_PLACE_TCL)
+detailed_placement {*}$::env(LEGALIZER_REACH)
+global_route -end_incremental -allow_congestion
+check_placement -verbose
+
+# SLEW AT GLOBAL ROUTE
+# The ECO step after routing can only swap flavours, and on p24's routed
+# database it left 16 pins over their slew limit, most of them at stream
+# registers that drive long wires from the super-low flavour already. So
+# the driver of each pin over its limit on the global routes moves up one
+# drive strength, in up to GRT_SLEW_PASSES passes, and only the nets of the
+# cells that the legalizer then moves are routed again.
+source [file join [file dirname [info script]] top_slew.tcl]
+global_route -start_incremental
+for {set pass 1} {$pass <= $::env(GRT_SLEW_PASSES)} {incr pass} {
+  estimate_parasitics -global_routing
+  lassign [slew_outputs $::env(REPORTS_DIR)/5_1_grt_slew.rpt] failing pins
+  set resized 0
+  foreach pin $pins {
+    set cell [get_cells -of_objects [get_pins [escaped $pin]]]
+    set stronger [stronger_cell [get_property $cell ref_name]]
+    if {$stronger ne ""} {
+      replace_cell $cell $stronger
+      incr resized
+    }
+  }
+  puts "Slew pass $pass: $failing drivers over the limit, $resized resized"
+  if {$resized == 0} {
+    break
+  }
+}
 source $::env(PRE_DETAIL_PLACE_TCL)
 detailed_placement {*}$::env(LEGALIZER_REACH)
 global_route -end_incremental -allow_congestion
