@@ -351,6 +351,15 @@ diagnosis and the fix of each.
      - none left by the router, none in sign-off
      - 16,369 final
      - qle_top_pass15.rst, qle_top_p24.png, signoff/qle_top_p24.txt
+   * - qle_top sixteenth pass p25, p24's tree through the global-route step with the stream hold allowance and slew upsizing, 12 rounds of detailed routing, the ECO step with slew give-back, finish and the whole sign-off
+     - final, whole sign-off
+     - -74.3 at global route, -143.0 before the ECO step, -47.7 after it (sign-off)
+     - -10.82 ns at global route, -36.8 ns before the ECO step, -1.17 ns after it
+     - +6.0 at global route (780 buffers), -11.0 (sign-off, FF, 16 endpoints)
+     - 0
+     - none left by the router, none in sign-off
+     - 16,541 final
+     - qle_top_pass16.rst, qle_top_p25.png, signoff/qle_top_p25.txt
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
@@ -360,7 +369,8 @@ reworked parser are recorded together in ``qle_top_pass1.rst``, the sixth in
 the top's first layout, in ``qle_top_pass8.rst``, the ninth in
 ``qle_top_pass9.rst``, the tenth in ``qle_top_pass10.rst``, the eleventh
 in ``qle_top_pass11.rst``, the twelfth in ``qle_top_pass12.rst``, the
-thirteenth in ``qle_top_pass13.rst`` and the fourteenth in
-``qle_top_pass14.rst``. TNS of a repaired tree is the
+thirteenth in ``qle_top_pass13.rst``, the fourteenth in
+``qle_top_pass14.rst``, the fifteenth in ``qle_top_pass15.rst`` and the
+sixteenth in ``qle_top_pass16.rst``. TNS of a repaired tree is the
 repair's sum over endpoints. The RTL freeze, with the outlines and the die area that follow
 from it, is recorded in ``rtl_freeze.rst``.
