@@ -37,6 +37,7 @@
    "+test=basic",
    "+test=duplicate",
    "+test=aging",
+   "+test=held",
    "+test=hotbank",
    "+test=wrap",
    "+test=reset"

@@ -49,7 +49,7 @@ Tracking bank ports
    * - ``evt_stamp``
      - 22
      - in
-     - Event stamp.
+     - Event stamp, and between events a stamp that no later event undercuts.
    * - ``evt_namespace``, ``evt_opcode``
      - 7, 8
      - in

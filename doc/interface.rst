@@ -581,10 +581,13 @@ age is at least ``AGE_LIMIT``.
 - A scrubber visits the sets in turn and invalidates aged entries, which count
   in ``BANK_AGED``. It visits every set at least once in 16,384 cycles under any
   load. An aged entry that an insert replaces is not counted there.
-- The scrubber judges age against the bank's own cycle count, which can run
-  ahead of a queued event's stamp by that event's wait in the queue (at most 64
-  cycles). A completion whose command is within 64 cycles of ``AGE_LIMIT`` may
-  therefore find it scrubbed, and which of the two comes first is free.
+- The scrubber judges age against the stamp of the oldest event that the bank
+  has not applied yet, wherever that event waits, or with no event waiting
+  against the stamp counter less six. It never invalidates an entry that an
+  event already stamped would find unaged, so a completion finds its command
+  exactly when the command is not aged at the completion's stamp.
+- An entry is invalidated within 16,384 cycles after it is aged at that
+  reference stamp.
 
 After a core reset every bank clears all its entries (256 cycles) and then
 sets ``SWEPT``.

@@ -465,15 +465,30 @@ multiple match's extra slot and a yielded scrub among them. A slot is at most
 two cycles, so a full sweep of 256 sets takes at most 256 x 2 x 32 = 16,384
 cycles at any load.
 
-``AGE_LIMIT`` is held to 2^21. An entry is then invalidated by the time its age
-reaches 2^21 + 2^14, below the 2^22 at which the modulo age would wrap and a
-stale entry would look young again.
+The scrubber judges age against a reference stamp R. R is the stamp of the
+event at the head of the bank's queue, or with the queue empty the stamp floor
+that the distributor shows on ``evt_stamp`` between events, registered once in
+the bank. No event that the bank has yet to apply carries a stamp below R, and
+no stored entry carries one above it. The scrubber therefore invalidates only
+entries that every such event would find aged, and a completion finds its
+command exactly when the command is not aged at the completion's stamp. A
+forced scrub slot, which finds events queued, takes R from the queue head.
 
-The scrubber needs the current time, and the bank has no stamp input other
-than ``evt_stamp``. The bank keeps its own copy of the stamp counter, loaded
-from every event and counting cycles in between. It trails the top's counter
-by the wait of the latest event, and it is never behind a stored stamp, so
-the scrubber never sees a stamp from its future.
+The distributor loads ``evt_stamp`` in every cycle. With an event at the FIFO
+head it shows that event's stamp, and with the FIFO empty the stamp counter
+less six. Six is the parser's fixed depth from the edge that accepts a beat to
+the cycle in which its events first stand at the FIFO head, so the floor
+equals the stamp of an event that reaches the head in that cycle. The stamps
+shown never decrease and never pass the stamp of an event still to come.
+
+An entry is invalidated within 16,384 cycles after R passes its stamp plus
+``AGE_LIMIT``. R trails the stamp counter by the time that the oldest event not
+yet applied has waited since its stamp, in the parser, the FIFO and the bank's
+queue. The 48 entries of the FIFO and the 16 of the queue bound that wait to
+a few hundred cycles. ``AGE_LIMIT`` is
+held to 2^21, so an entry is invalidated by the time its age reaches 2^21 +
+2^14 plus that wait, far below the 2^22 at which the modulo age would wrap and
+a stale entry would look young again.
 
 Sweep, counters and results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -79,19 +79,17 @@ module qle_bank #(
     end
 
     // SCRUB REFERENCE
-    // The bank keeps its own copy of the stamp counter, loaded from every event and
-    // counting core cycles in between. It relies on the stamps of one bank's events
-    // never decreasing, because an entry stamped ahead of the copy looks aged to the
-    // scrubber.
-    logic [21:0] stamp_now;
+    // The scrubber judges age against the oldest event that the bank has not applied yet,
+    // so that no entry is invalidated while an event already stamped can still find it
+    // unaged. That event is the queue head, or with the queue empty the next event from
+    // the distributor, whose stamp is never below what evt_stamp shows between events.
+    logic [21:0] stamp_floor;
 
     always_ff @(posedge core_clk) begin
         if (!rst_n) begin
-            stamp_now <= '0;
-        end else if (evt_valid) begin
-            stamp_now <= evt_stamp;
+            stamp_floor <= '0;
         end else begin
-            stamp_now <= stamp_now + 22'd1;
+            stamp_floor <= evt_stamp;
         end
     end
 
@@ -143,10 +141,10 @@ module qle_bank #(
     // Both candidates for the next slot's threshold are formed before the read, so the
     // read cycle only compares.
     logic [22:0] head_difference;
-    logic [22:0] scrub_difference;
+    logic [22:0] floor_difference;
 
     assign head_difference = {1'b0, head_stamp} - {1'b0, age_limit};
-    assign scrub_difference = {1'b0, stamp_now} - {1'b0, age_limit};
+    assign floor_difference = {1'b0, stamp_floor} - {1'b0, age_limit};
 
     // SLOT REGISTERS
     logic        slot_address_clock;
@@ -165,17 +163,17 @@ module qle_bank #(
         .gated_clock(slot_address_clock)
     );
 
+    // A forced scrub finds events queued and judges age against the queue head.
     always_ff @(posedge slot_address_clock) begin
-        if (start_event) begin
-            slot_set <= head_set;
+        slot_set <= start_event ? head_set : scrub_set;
+        if (!queue_empty) begin
             slot_stamp <= head_stamp;
             slot_threshold <= head_difference[21:0];
             slot_wrapped <= head_difference[22];
         end else begin
-            slot_set <= scrub_set;
-            slot_stamp <= stamp_now;
-            slot_threshold <= scrub_difference[21:0];
-            slot_wrapped <= scrub_difference[22];
+            slot_stamp <= stamp_floor;
+            slot_threshold <= floor_difference[21:0];
+            slot_wrapped <= floor_difference[22];
         end
     end
 

@@ -3,6 +3,7 @@ module qle_distributor (
     input  logic             clock,
     input  logic             rst_n,
     input  logic             scan_en,
+    input  logic [21:0]      stamp,
 
     input  logic             head_valid,
     input  logic             head_kind,
@@ -86,6 +87,14 @@ module qle_distributor (
             evt_valid <= bank_taken;
     end
 
+    // Between events evt_stamp carries a stamp that no later event undercuts, and the
+    // banks judge age against it while their queues are empty. It is the FIFO head's
+    // stamp, or with the FIFO empty the stamp of an event that would reach the head now,
+    // which left the ingress register six cycles ago.
+    always_ff @(posedge clock) begin
+        evt_stamp <= head_valid ? head_stamp : stamp - 22'd6;
+    end
+
     // One data register feeds all four banks, because the bus runs along their north edges.
     qle_clock_gate u_event_gate (
         .clock      (clock),
@@ -98,7 +107,6 @@ module qle_distributor (
         evt_kind      <= head_kind;
         evt_key       <= head_key;
         evt_set       <= hash[7:0];
-        evt_stamp     <= head_stamp;
         evt_namespace <= head_namespace;
         evt_opcode    <= head_opcode;
         evt_status    <= head_status;

@@ -232,6 +232,7 @@ module qle_top (
         .clock         (core_clk),
         .rst_n         (core_reset_n),
         .scan_en       (scan_en),
+        .stamp         (stamp),
         .head_valid    (head_valid),
         .head_kind     (head_kind),
         .head_key      (head_key),

@@ -139,17 +139,6 @@ module qle_bank_tb;
         return model_valid[set][way] && stamp - model_stamp[set][way] < age_limit;
     endfunction
 
-    // The scrubber's reference can run a few cycles ahead of a queued event's stamp,
-    // so the bench keeps its events clear of entries that are about to age.
-    function automatic bit near_limit(int set, longint stamp);
-        for (int w = 0; w < WAYS; w++) begin
-            if (model_valid[set][w] && stamp - model_stamp[set][w] >= age_limit - 64 && stamp - model_stamp[set][w] < age_limit) begin
-                return 1'b1;
-            end
-        end
-        return 1'b0;
-    endfunction
-
     function automatic void model_insert(int set, logic [25:0] key, longint stamp, logic [6:0] namespace_index, logic [7:0] opcode);
         int way;
         way = -1;
@@ -227,6 +216,7 @@ module qle_bank_tb;
     bit       armed;              // outputs are judged once reset has acted
     bit       failed;
     longint   stamp_offset;
+    longint   floor_stamp;        // stamp that no later event undercuts
     longint   events_sent;
     longint   credit_pulses;
     longint   last_result_edge;
@@ -286,6 +276,10 @@ module qle_bank_tb;
         logic   [6:0]   namespace_index;
         logic   [15:0]  status;
         stamp = command.natural_stamp ? now_stamp() : command.stamp;
+        if (stamp < floor_stamp) begin
+            fail($sformatf("bench sends stamp %0d below the stamp floor %0d", stamp, floor_stamp));
+        end
+        floor_stamp = stamp;
         namespace_index = 7'($urandom);
         status = 16'($urandom);
         evt_valid = 1'b1;
@@ -336,6 +330,27 @@ module qle_bank_tb;
         end
     endfunction
 
+    // Between events the bench shows the stamp floor as the distributor does: the
+    // current stamp, or the stamp of the next event if that one is older.
+    function automatic void drive_floor();
+        longint candidate;
+        bit     found;
+        candidate = now_stamp();
+        found = 1'b0;
+        for (int i = 0; i < commands.size() && !found; i++) begin
+            if (commands[i].kind == COMMAND_EVENT) begin
+                found = 1'b1;
+                if (!commands[i].natural_stamp && commands[i].stamp < candidate) begin
+                    candidate = commands[i].stamp;
+                end
+            end
+        end
+        if (candidate > floor_stamp) begin
+            floor_stamp = candidate;
+        end
+        evt_stamp = floor_stamp[21:0];
+    endfunction
+
     always @(negedge core_clk) begin
         evt_valid = 1'b0;
         res_credit = 1'b0;
@@ -345,6 +360,9 @@ module qle_bank_tb;
             results_held--;
         end
         drive_next();
+        if (!evt_valid) begin
+            drive_floor();
+        end
     end
 
     // TEST THREAD
@@ -405,6 +423,15 @@ module qle_bank_tb;
         commands.push_back(command);
         run();
     endtask
+
+    // An idle stretch queued ahead of later commands, so that a held event's stamp
+    // already sets the floor while the bench waits.
+    function automatic void pause(input int cycles);
+        command_t command;
+        command.kind = COMMAND_IDLE;
+        command.cycles = cycles;
+        commands.push_back(command);
+    endfunction
 
     // COUNTERS
     task automatic read_counter(input logic [2:0] address, output logic [31:0] value);
@@ -775,9 +802,6 @@ module qle_bank_tb;
         change_limit(4000);
         for (int i = 0; i < 1500; i++) begin
             set = 39 + 8 * $urandom_range(1);
-            while (near_limit(set, now_stamp())) begin
-                tick();
-            end
             insert(set, 26'($urandom_range(7)));
             idle($urandom_range(6));
             for (int w = 0; w < WAYS; w++) begin
@@ -792,6 +816,40 @@ module qle_bank_tb;
         change_limit(0);
         insert(51, 26'h60);
         complete(51, 26'h60);
+        check_counters();
+    endtask
+
+    task automatic test_held();
+        longint base;
+
+        // A completion that waits upstream for 150 cycles, 71 cycles inside the limit
+        change_limit(3000);
+        base = now_stamp() + 1;
+        insert_at(41, 26'h4f67, base, 8'h02);
+        pause(2929 + 150);
+        complete_at(41, 26'h4f67, base + 2929);
+        expect_latency(2, 3, "completion held upstream");
+
+        // The same wait at every age from 2,990 to 3,000 cycles
+        for (int age = 2990; age <= 3000; age++) begin
+            run();
+            base = now_stamp() + 1;
+            insert_at(43, 26'h4f00 + 26'(age), base, 8'h02);
+            pause(age + 150);
+            complete_at(43, 26'h4f00 + 26'(age), base + age);
+        end
+
+        // Held completions among random traffic in other sets
+        for (int i = 0; i < 20; i++) begin
+            run();
+            base = now_stamp() + 1;
+            insert_at(45, 26'h4e00 + 26'(i), base, 8'h02);
+            random_traffic(40, 16, 3, 10);
+            run();
+            pause(2990 - (now_stamp() - base) + $urandom_range(200));
+            complete_at(45, 26'h4e00 + 26'(i), base + 2990);
+        end
+        run();
         check_counters();
     endtask
 
@@ -930,6 +988,7 @@ module qle_bank_tb;
         csr_addr = '0;
         age_limit = 64'h100000;
         stamp_offset = 0;
+        floor_stamp = 0;
         return_percent = 60;
         results_held = 0;
         last_result_edge = 0;
@@ -946,6 +1005,7 @@ module qle_bank_tb;
             "basic": test_basic();
             "duplicate": test_duplicate();
             "aging": test_aging();
+            "held": test_held();
             "hotbank": test_hotbank();
             "wrap": test_wrap();
             "reset": test_reset();

@@ -1701,8 +1701,48 @@ def run_aging(rng):
             script.read(qle.bank_register(bank, offset))
     for index in (6, 7, 8, 10, 11, 12, 13):
         script.snapshot(index)
+    held_completions(script, rng, limit)
     script.end()
     return script
+
+
+def held_completions(script, rng, limit):
+    """Completions held at the event FIFO head behind a bank without credits."""
+    wait_bank, busy_bank = 3, 1
+    peers = peers_for(rng, (100, 101))
+    keys = KeyPool(rng, (100, 101))
+    script.write(qle.AGE_LIMIT, limit)
+
+    # sixteen commands for the waiting bank in one frame, every sixteenth set
+    held = []
+    sets = set()
+    while len(held) < 16:
+        cid = rng.randrange(1 << 16)
+        number = qle.set_of(100, cid)
+        if qle.bank_of(100, cid) == wait_bank and number % 16 == 0 and number not in sets:
+            sets.add(number)
+            held.append(cid)
+    first = len(script.model.events)
+    command_frames(script, peers[100], [(cid, 3, 0x02) for cid in held], gap=20)
+    issued = script.model.events[first + len(held) - 1].stamp
+
+    # fifty keys sent twice to the busy bank, at about 0.35 events a cycle
+    busy = [keys.take(queue_pair=101, bank=busy_bank)[1] for _ in range(50)]
+    script.idle(2100)
+    for cid in busy + busy:
+        command_frames(script, peers[101], [(cid, 4, 0x02)], gap=1)
+
+    # A dense frame of double matches drains the busy bank's credits, and the
+    # waiting bank's completions queue behind it at the FIFO head for about 150
+    # cycles. The youngest command is 40 cycles inside the limit when its
+    # completion is stamped.
+    dense_beats = beat_count(54 + 24 * 48)
+    response_start = issued + limit - 40 - (54 + 23) // qle.BEAT_BYTES
+    script.now = response_start - dense_beats
+    response_frames(script, peers[101], busy[:48])
+    response_frames(script, peers[100], held)
+    script.check_records()
+    script.read_counters(aged_mode=READ_ANY)
 
 
 class Traffic:
