@@ -33,8 +33,8 @@ Clocks and resets
      - Active-low reset of the fabric domain, asynchronous at the pin.
 
 Each reset is brought into its domain by a two-stage synchronizer, and all
-logic below it resets synchronously. Outputs take their reset values at the
-first edge of their clock after the pin falls. The domain leaves reset at the
+logic below it resets synchronously. Outputs take their reset values by the
+second edge of their clock after the pin falls. The domain leaves reset at the
 second edge after the pin rises, and "the first cycle after a reset" below
 means the cycle that follows that edge. Until then the domain is in reset.
 
@@ -203,8 +203,8 @@ takes several wait states (``hreadyout`` low). Unmapped addresses read as zero
 and ignore writes with an OKAY response. Writes to read-only registers are
 ignored.
 
-While ``fabric_rst_n`` is low, ``hreadyout`` is high and ``hresp`` low, and no
-transfer is taken.
+From the second ``fabric_clk`` edge after ``fabric_rst_n`` falls until it
+rises, ``hreadyout`` is high and ``hresp`` low, and no transfer is taken.
 
 Scan (south)
 ------------
@@ -264,7 +264,7 @@ of 1 to ``CONTROL.CLEAR``.
      - ``AGE_LIMIT``
      - RW
      - 0x100000
-     - Bits 21:0, the age in cycles at which a tracked command is given up. A write above 0x200000 stores 0x200000.
+     - Bits 21:0, the age in cycles at which a tracked command is given up. A write whose 32-bit value is above 0x200000 stores 0x200000.
    * - 0x010
      - ``HIST_SHIFT``
      - RW
@@ -284,7 +284,7 @@ of 1 to ``CONTROL.CLEAR``.
      - ``SEGMENTS_SKIPPED``
      - counter
      -
-     - NVMe/TCP segments with payload that were not walked: retransmissions, and segments in which the search found no header.
+     - NVMe/TCP segments with payload that were not walked: retransmissions, and segments in which the search found no header. A SYN segment counts in neither.
    * - 0x028
      - ``HEADERS_INVALID``
      - counter
@@ -349,7 +349,7 @@ of 1 to ``CONTROL.CLEAR``.
      - ``STATS_COMMAND``
      - WO
      - 0
-     - Bits 6:0 namespace index, bit 8 ``CLEAR``. A write reads the namespace's record into the snapshot, and clears the record too when bit 8 is set. The write completes on AHB only once the snapshot holds the record.
+     - Bits 6:0 namespace index, bit 8 ``CLEAR``. A write reads the namespace's record into the snapshot, and clears the record too when bit 8 is set. The write completes on AHB only once the snapshot holds the record. Reads as 0.
    * - 0x240 + 4 *w*
      - ``SNAPSHOT`` *w*
      - RO
@@ -394,6 +394,8 @@ Histogram bins, with B = ``HIST_SHIFT``: bin 0 counts latencies below 2^B,
 bin *k* for 1 to 14 counts latencies in [2^(B+k-1), 2^(B+k)), and bin 15
 counts latencies of 2^(B+14) and above.
 
+A saturated flag is set by the first update that its field cannot take in full.
+
 Parsing
 -------
 
@@ -402,14 +404,16 @@ Frames
 
 The parser reads Ethernet II with at most one 802.1Q tag (TPID 0x8100), then
 IPv4 (EtherType 0x0800, IHL 5 to 15, protocol 6, MF clear and fragment offset
-zero) or IPv6 (EtherType 0x86DD, next header 6). The TCP payload length is the
-IP total length less the IP and TCP headers for IPv4, or the IPv6 payload length
-less the TCP header, so Ethernet padding is never read as payload. A frame whose
+zero) or IPv6 (EtherType 0x86DD, next header 6), and a TCP data offset of 5 to
+15. The TCP payload length is the IP total length less the IP and TCP headers
+for IPv4, or the IPv6 payload length less the TCP header, or zero where that is
+negative, so Ethernet padding is never read as payload. A frame whose
 source or destination TCP port equals ``NVME_PORT`` is an NVMe/TCP segment.
 Its connection is the pair (queue pair ``s_axis_tuser``, direction), where the
 direction is 1 when the source port is ``NVME_PORT`` and 0 otherwise. Every other
-frame only passes through. A frame that ends before its headers or its stated
-payload is treated as ending at its last byte.
+frame only passes through. A frame that ends before byte 20 of its TCP header
+only passes through. One that ends later, or before its stated payload, is
+treated as ending at its last byte.
 
 PDU headers
 ~~~~~~~~~~~
@@ -450,7 +454,8 @@ A *strict* header, which the search below accepts, is either a CapsuleResp
 whose bytes 0 to 7 are exactly 05 00 18 00 18 00 00 00, or a CapsuleCmd with
 flags bits 7:2 clear, HLEN 0x48, PDO zero or at least 0x48, PLEN at least 72
 and below 2^16, and PLEN equal to 72 (or 76 with flags bit 0 set) when PDO is
-zero.
+zero. The search finds a strict header only when its eight bytes lie in the
+segment.
 
 Events
 ~~~~~~
@@ -497,7 +502,8 @@ The bytes of cut headers are held in four slots that all connections share.
 Every cut header takes a slot, whatever its type. It keeps its connection's
 slot, or else takes a free one, or else the slot written least recently. The
 connection that loses that slot keeps its cut header without the bytes, and
-that header gives no event.
+that header gives no event. A cut header that has lost its bytes takes no slot
+when it is cut again.
 
 For each NVMe/TCP segment, in this order:
 
@@ -520,7 +526,9 @@ For each NVMe/TCP segment, in this order:
    which it finds one counts in ``SEGMENTS_WALKED``.
 
 A header that fails validation during a walk counts in ``HEADERS_INVALID``, and
-the rest of the segment is searched from the byte after it. The segment still
+the rest of the segment is searched from the byte after it. A saved header that
+fails validation when the next segment completes it is searched past from that
+segment's first byte. The segment still
 counts as walked. At the end of a segment that was walked to its end, the
 connection's entry is written (allocated if absent): expected sequence number =
 sequence number + payload length, the distance to the next header, and the
@@ -615,8 +623,10 @@ Resets
   configuration included. Beats and events in flight are dropped,
   ``s_axis_tready``, ``m_axis_tvalid`` and ``rec_valid`` are low, and the fabric
   side answers every access with ERROR until ``STATUS.READY`` rises.
+  The first beat accepted after a core reset starts a frame.
 - Fabric reset: the AHB-Lite slave is idle. Traffic, tracking, statistics and
-  configuration go on unchanged.
+  configuration go on unchanged. A fabric reset alone leaves the fabric side's
+  copy of READY, so the first transfer after it gets OKAY.
 - A register access that is in the crossing when either domain enters reset
   may complete in the core domain or be abandoned. The AHB response is ERROR if
   it is abandoned, and the read data is never taken from a register cleared by
