@@ -56,7 +56,7 @@ $(addprefix views-,$(PARTITIONS)): views-%: finish-%
 
 $(addprefix check-,$(PARTITIONS)): check-%:
 	DATABASE=$(BUILD)/$*/results/3_3_place_gp.odb $(OPENROAD) scripts/check_floorplan.tcl
-	$(OPENROAD) -db $(BUILD)/$*/results/3_3_place_gp.odb scripts/vt_share.tcl
+	DATABASE=$(BUILD)/$*/results/3_3_place_gp.odb $(OPENROAD) scripts/vt_share.tcl
 
 $(addprefix clean-,$(PARTITIONS)): clean-%:
 	rm -rf $(BUILD)/$*

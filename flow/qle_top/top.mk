@@ -95,7 +95,7 @@ image-qle_top:
 
 check-qle_top:
 	DATABASE=$(top_results)/3_3_place_gp.odb $(OPENROAD) scripts/check_floorplan.tcl
-	$(OPENROAD) -db $(top_results)/3_3_place_gp.odb scripts/vt_share.tcl
+	DATABASE=$(top_results)/3_3_place_gp.odb $(OPENROAD) scripts/vt_share.tcl
 
 # BUMP FEED POINTS
 # The sign-off feed points follow the M9 straps of the floorplan, so they are

@@ -25,20 +25,24 @@ puts "max slew violations [sta::max_slew_violation_count]"
 # paths to every endpoint with less than ECO_HOLD_TARGET ps of hold slack
 # and moves each cell on them one flavour slower. A cell moves only while the
 # other check keeps ECO_MARGIN ps of slack at its output. Super-low cells
-# are kept within ECO_SLVT_SHARE percent of the cells.
+# are kept within ECO_SLVT_SHARE percent of the cells that the
+# specification's limit counts, which leave out taps, fill and decap.
 set ::flavours {R L SL}
 set block [ord::get_db_block]
 set cells 0
 set ::super_low 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCore]} {
-    incr cells
-    if {[string match *_SL [[$inst getMaster] getName]]} {
-      incr ::super_low
-    }
+  set master [$inst getMaster]
+  if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr ::super_low
   }
 }
 set ::super_low_limit [expr {$cells * $::env(ECO_SLVT_SHARE) / 100}]
+puts "ECO super-low cells $::super_low of $cells, at most $::super_low_limit"
 source [file join [file dirname [info script]] top_slew.tcl]
 
 # Returns the number of endpoints with less than target ps of slack and the
