@@ -511,18 +511,21 @@ class QleModel:
         # complete a cut header
         if saved:
             needed = HEADER_BYTES - len(saved)
-            if length < needed:
+            header = saved + payload[:needed]
+            if length < needed and not self.fails_early(header, len(saved)):
                 if bytes_lost:
                     self.ambiguities.append("a cut header without its bytes is cut again")
-                self.store(connection, segment, 0, saved + payload, bytes_lost)
+                self.store(connection, segment, 0, header, bytes_lost)
                 return
-            header = saved + payload[:needed]
-            if bytes_lost:
+            if length < needed:
+                self.count(HEADERS_INVALID)
+                plen = None
+            elif bytes_lost:
                 plen = little_endian(header, 4, 4) if header_is_valid(header) else None
             else:
                 plen = self.header(segment, header, segment.cycles[needed - 1])
             if plen is None:
-                self.ambiguities.append("a completed cut header fails validation")
+                self.ambiguities.append("a saved header fails validation in the next segment")
                 position = self.search(payload, 0)
             else:
                 position = plen - len(saved)
@@ -530,10 +533,15 @@ class QleModel:
         # walk whole headers
         while position is not None and position < length:
             if position + HEADER_BYTES > length:
-                self.store(connection, segment, 0, payload[position:])
-                return
-            header = payload[position:position + HEADER_BYTES]
-            plen = self.header(segment, header, segment.cycles[position + HEADER_BYTES - 1])
+                cut = payload[position:]
+                if not self.fails_early(cut, 0):
+                    self.store(connection, segment, 0, cut)
+                    return
+                self.count(HEADERS_INVALID)
+                plen = None
+            else:
+                header = payload[position:position + HEADER_BYTES]
+                plen = self.header(segment, header, segment.cycles[position + HEADER_BYTES - 1])
             if plen is None:
                 following = self.search(payload, position + 1)
                 if following is not None and following < position + HEADER_BYTES:
@@ -546,6 +554,11 @@ class QleModel:
             self.remove(connection)
             return
         self.store(connection, segment, position - length, b"")
+
+    @staticmethod
+    def fails_early(header, earlier):
+        """True for a cut header whose common header is whole only now and fails validation."""
+        return earlier < 8 <= len(header) and not header_is_valid(header)
 
     def store(self, connection, segment, distance, saved, bytes_lost=False):
         self.table.pop(connection, None)

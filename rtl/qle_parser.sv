@@ -280,6 +280,8 @@ module qle_parser (
     logic [1599:0] records_landing;
     logic [39:0]   records_landing_go;
     logic [207:0]  records_end_header;
+    logic [15:0]   records_end_invalid;
+    logic [11:0]   records_end_search;
     logic [6:0]    records_cut_capsule;
     logic [2:0]    records_strict_tail;
     logic [22:0]   records_search;
@@ -294,6 +296,8 @@ module qle_parser (
         .landing      (records_landing),
         .landing_go   (records_landing_go),
         .end_header   (records_end_header),
+        .end_invalid  (records_end_invalid),
+        .end_search   (records_end_search),
         .cut_capsule  (records_cut_capsule),
         .strict_tail  (records_strict_tail),
         .search       (records_search)
@@ -380,6 +384,8 @@ module qle_parser (
         .records_landing    (records_landing),
         .records_landing_go (records_landing_go),
         .records_end_header (records_end_header),
+        .records_end_invalid(records_end_invalid),
+        .records_end_search (records_end_search),
         .records_cut_capsule(records_cut_capsule),
         .records_strict_tail(records_strict_tail),
         .records_search     (records_search),

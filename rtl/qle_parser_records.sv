@@ -10,6 +10,8 @@ module qle_parser_records (
     output logic [1599:0] landing,         // positions 41 to 104, 25 bits each
     output logic [39:0]   landing_go,      // positions 41 to 80, the landing's next header is in the beat
     output logic [207:0]  end_header,      // positions 105 to 120, 13 bits each
+    output logic [15:0]   end_invalid,     // positions 105 to 120, invalid with eight bytes before the payload end
+    output logic [11:0]   end_search,      // strict headers at positions 106 to 120
     output logic [6:0]    cut_capsule,     // positions 121 to 127
     output logic [2:0]    strict_tail,     // positions 118 to 120, before the payload end is applied
     output logic [22:0]   search
@@ -18,9 +20,11 @@ module qle_parser_records (
     // Header record: [8:0] position + PLEN[7:0], [9] PLEN of 256 or more, [10] valid,
     // [11] capsule, [12] response.
     // Landing record: [12:0] header record of the landing, [19:13] its position,
-    // [20] a valid header complete in the payload, [21] cut by the payload end,
-    // [22] at or past the payload end, [23] an invalid header, [24] the next header
-    // is cut by the payload end.
+    // [20] a valid header complete in the payload, [21] cut by the payload end while
+    // valid or before its eight common bytes, [22] at or past the payload end, [23]
+    // an invalid header, [24] the next header is cut by the payload end.
+    // End search record: [0] found, [4:1] position - 105, [5] response, for the
+    // first strict header from 106 to 120 in [5:0] and the one after it in [11:6].
     // Block record: [8:0] next, [9] big, [10] response, [13:11] position in the block,
     // [14] found, [15] complete, [16] cut by the payload end, [17] next header cut,
     // [18] next header at position 104 or before.
@@ -64,7 +68,7 @@ module qle_parser_records (
     // POSITION RECORDS
     logic [12:0] header [80];
     logic [79:0] strict_raw;
-    logic [2:0]  landing_bits [80];   // bit 0 only at positions 41 to 104
+    logic [3:0]  landing_bits [80];   // bits 0 and 3 only at positions 41 to 104
     logic [79:0] strict_effective;
     logic [79:0] next_inside;         // the next header starts at position 104 or before
 
@@ -104,6 +108,7 @@ module qle_parser_records (
         // landing bits
         if (POSITION <= 104) begin : g_inside
             assign landing_bits[j][0] = end_ahead[POSITION + 24];
+            assign landing_bits[j][3] = end_ahead[POSITION + 8];
         end
         assign landing_bits[j][1] = !end_ahead[POSITION + 1];
         assign landing_bits[j][2] = !big && (next[8:5] == 4'd3) && (next[4:0] >= 5'd9) && (next[4:0] <= cut_limit);
@@ -111,6 +116,22 @@ module qle_parser_records (
 
     for (genvar j = 0; j < 16; j++) begin : g_end_header
         assign end_header[13*j +: 13] = header[64 + j];
+    end
+
+    for (genvar j = 0; j < 16; j++) begin : g_end_invalid
+        assign end_invalid[j] = !header[64 + j][10] && end_ahead[113 + j];
+    end
+
+    // Strict headers are at least eight bytes apart, so positions 106 to 120 hold
+    // at most two.
+    always_comb begin
+        end_search = '0;
+        for (int q = 120; q >= 106; q--) begin
+            if (strict_effective[q - 41]) begin
+                end_search[11:6] = end_search[5:0];
+                end_search[5:0]  = {header[q - 41][12], 4'(q - 105), 1'b1};
+            end
+        end
     end
 
     for (genvar j = 0; j < 7; j++) begin : g_cut_capsule
@@ -194,7 +215,7 @@ module qle_parser_records (
                 go         = next_inside[j];
             end else if (landing_bits[j][1]) begin
                 record[22] = 1'b1;
-            end else if (!landing_bits[j][0]) begin
+            end else if (!landing_bits[j][0] && (header[j][10] || !landing_bits[j][3])) begin
                 record[21] = 1'b1;
             end else begin
                 record[23]    = 1'b1;

@@ -9,6 +9,8 @@ module qle_parser_walker (
     input  logic [1599:0] records_landing,
     input  logic [39:0]   records_landing_go,
     input  logic [207:0]  records_end_header,
+    input  logic [15:0]   records_end_invalid,
+    input  logic [11:0]   records_end_search,
     input  logic [6:0]    records_cut_capsule,
     input  logic [2:0]    records_strict_tail,
     input  logic [22:0]   records_search,
@@ -122,6 +124,8 @@ module qle_parser_walker (
     logic [24:0] landing [64];        // positions 41 to 104
     logic [39:0] landing_go;          // positions 41 to 80
     logic [12:0] end_header [16];     // positions 105 to 120
+    logic [15:0] end_invalid;
+    logic [11:0] end_search;
     logic [6:0]  cut_capsule;
     logic [2:0]  strict_tail;
     logic [22:0] search;
@@ -140,6 +144,8 @@ module qle_parser_walker (
         for (int p = 0; p < 16; p++) begin
             end_header[p] <= records_end_header[13*p +: 13];
         end
+        end_invalid <= records_end_invalid;
+        end_search  <= records_end_search;
         landing_go  <= records_landing_go;
         cut_capsule <= records_cut_capsule;
         strict_tail <= records_strict_tail;
@@ -228,8 +234,9 @@ module qle_parser_walker (
 
     // CUT HEADER COMPLETION
     // A header cut after fewer than eight bytes is validated from its saved bytes and
-    // the segment's first bytes. One cut after eight or more keeps its validity and
-    // the distance to the header after it.
+    // the segment's first bytes once its common header is in, and one that fails is
+    // searched past from the segment's first byte. A header is saved after eight
+    // bytes or more only when valid, and keeps the distance to the header after it.
     logic [4:0]  count;
     logic        count_short;
     logic [7:0]  virtual_position;
@@ -299,6 +306,9 @@ module qle_parser_walker (
                 start_find = 1'b1;
             end else if (count_short && !header_ready) begin
                 start_raw = 1'b1;
+            end else if (count_short && !merged_valid) begin
+                start_invalid = 1'b1;
+                start_find    = 1'b1;
             end else if (!complete) begin
                 start_cut = 1'b1;
             end else begin
@@ -338,6 +348,8 @@ module qle_parser_walker (
     logic [2:0]  short_strict;
     logic        short_found;
     logic [7:0]  short_found_position;
+    logic        short_skip;              // the entry header fails on its eight common bytes
+    logic [1:0]  short_after;             // strict headers at 55 and 56 after it
     logic        short_cut;
     logic [7:0]  short_cut_position;
     logic [4:0]  short_cut_count;
@@ -356,9 +368,25 @@ module qle_parser_walker (
         short_found          = |short_strict;
         short_found_position = short_strict[0] ? 8'd54 : (short_strict[1] ? 8'd55 : 8'd56);
 
+        // search after a failed entry header
+        short_skip = 1'b0;
+        for (int q = 54; q < 57; q++) begin
+            if (short_entry == 8'(q)) begin
+                short_skip = !end_header[q + 64 - 105][10] && (8'(q + 8) <= short_end);
+            end
+        end
+        short_skip = short_skip && start_header && !short_entry_far;
+        for (int q = 0; q < 2; q++) begin
+            short_after[q] = strict_tail[q + 1] && (8'(55 + q) > short_entry)
+                          && ({1'b0, 8'(55 + q)} + 9'd8 <= {1'b0, short_end});
+        end
+
         short_cut          = 1'b0;
         short_cut_position = short_entry;
-        if (start_header && !short_entry_far && (short_entry < short_end)) begin
+        if (short_skip) begin
+            short_cut          = |short_after;
+            short_cut_position = short_after[0] ? 8'd55 : 8'd56;
+        end else if (start_header && !short_entry_far && (short_entry < short_end)) begin
             short_cut = 1'b1;
         end else if (start_find && short_found) begin
             short_cut          = 1'b1;
@@ -588,6 +616,9 @@ module qle_parser_walker (
     logic [4:0]  exit_cut_count;
     logic [4:0]  exit_copy_index;
     logic        exit_copy_response;   // response bytes reach the window only up to position 107
+    logic [6:0]  exit_skip;            // end_skip of the cut header
+    logic        exit_invalid;         // the cut header fails on its eight common bytes
+    logic        exit_drop;            // and the search after it finds no strict header
 
     logic        hop_exit_cut [3];
     logic        hop_exit_copy [3];
@@ -595,6 +626,7 @@ module qle_parser_walker (
     logic [4:0]  hop_exit_count [3];
     logic [4:0]  hop_exit_index [3];
     logic        hop_exit_response [3];
+    logic [6:0]  hop_exit_skip [3];
     logic [23:0] hop_step [3];
     logic [23:0] hop_split [3];
     logic [23:0] chain_split;
@@ -609,6 +641,31 @@ module qle_parser_walker (
     assign chain_search_found = walk_search && search[18] && (search[19] || search[20]);
     assign chain_invalid      = 2'(hop_invalid[0]) + 2'(hop_invalid[1]) + 2'(hop_invalid[2]);
     assign far_pointer        = loop_pointer + {far_high, 8'd0};
+
+    // A cut header from position 105 whose common header fails is passed over. The
+    // result gives [6] that failure, [5] a strict header found after it, [4:1] its
+    // position - 105 and [0] whether it is a response.
+    function automatic logic [6:0] end_skip(input logic [6:0] position, input logic [15:0] invalid_at,
+                                            input logic [11:0] strict_at);
+        logic [4:0] index;
+        logic       invalid;
+        logic [5:0] after;
+
+        index   = 5'(position - 7'd105);
+        invalid = 1'b0;
+        for (int q = 0; q < 16; q++) begin
+            if (index == 5'(q)) begin
+                invalid = invalid_at[q];
+            end
+        end
+        after = '0;
+        if (strict_at[0] && ({1'b0, strict_at[4:1]} > index)) begin
+            after = strict_at[5:0];
+        end else if (strict_at[6] && ({1'b0, strict_at[10:7]} > index)) begin
+            after = strict_at[11:6];
+        end
+        return {invalid, after[0], after[4:1], after[5]};
+    endfunction
 
     always_comb begin
         for (int k = 0; k < 3; k++) begin
@@ -625,6 +682,7 @@ module qle_parser_walker (
                     hop_exit_response[k] = end_header[q - 105][12];
                 end
             end
+            hop_exit_skip[k] = end_skip(hop_record[k][6:0], end_invalid, end_search);
             hop_step[k]  = {15'd0, hop_record[k][8:0]} - 24'd64;
             hop_split[k] = split_hot(hop_step[k][6:0]);
         end
@@ -643,6 +701,7 @@ module qle_parser_walker (
         exit_cut_count     = hop_exit_count[last];
         exit_copy_index    = hop_exit_index[last];
         exit_copy_response = hop_exit_response[last];
+        exit_skip          = hop_exit_skip[last];
 
         chain_cut           = chain_record[21];
         chain_cut_record    = chain_record[12:0];
@@ -672,6 +731,19 @@ module qle_parser_walker (
                     exit_copy_response = end_header[q - 105][12];
                 end
             end
+            exit_skip           = end_skip(loop_pointer[6:0], end_invalid, end_search);
+        end
+
+        // search past an invalid cut header
+        exit_invalid = exit_copy && exit_skip[6];
+        exit_drop    = exit_invalid && !exit_skip[5];
+        if (exit_invalid) begin
+            exit_copy          = exit_skip[5];
+            exit_cut           = exit_skip[5];
+            exit_cut_position  = 7'd105 + {3'd0, exit_skip[4:1]};
+            exit_cut_count     = 5'(beat_end - (8'd105 + {4'd0, exit_skip[4:1]}));
+            exit_copy_index    = {1'b0, exit_skip[4:1]};
+            exit_copy_response = exit_skip[0];
         end
     end
 
@@ -858,7 +930,7 @@ module qle_parser_walker (
         walk_chain      = (loop_mode != MODE_CUT) && (loop_mode != MODE_FAR_WAIT) && (loop_mode != MODE_FAR_READY);
         walk_copy       = walk_chain && exit_copy;
         walk_cut_header = walk_chain && exit_cut && !exit_copy;
-        walk_next       = walk_chain && !exit_copy && !exit_cut && (chain_far || chain_pointer);
+        walk_next       = walk_chain && !exit_copy && !exit_cut && !exit_drop && (chain_far || chain_pointer);
 
         walk_cut          = (walk_chain && exit_cut) ? exit_cut_count : 5'd0;
         walk_position     = ({24{walk_cut_header}} & {15'd0, chain_cut_record[8:0]})
@@ -873,7 +945,7 @@ module qle_parser_walker (
         walk_response     = walk_cut_header && chain_cut_record[12];
         walk_capsule      = walk_cut_header && chain_cut_record[11];
         walk_live         = walk_chain && exit_cut;
-        walk_remove       = walk_chain && !exit_cut && !chain_beyond && !chain_far && !chain_pointer;
+        walk_remove       = walk_chain && (exit_drop || (!exit_cut && !chain_beyond && !chain_far && !chain_pointer));
 
         case (loop_mode)
             MODE_CUT: begin
@@ -974,7 +1046,7 @@ module qle_parser_walker (
                 commit_capsule      = short_cut_record[11];
                 commit_live         = 1'b1;
                 commit_far          = short_cut_record[9];
-            end else if (start_header) begin
+            end else if (start_header && !short_skip) begin
                 commit_position = entry_position;
                 commit_far      = state_far;
             end else begin
@@ -1073,7 +1145,8 @@ module qle_parser_walker (
 
     // COUNTERS
     always_comb begin
-        increment_invalid = token_valid ? {1'b0, start_invalid} : (walk_active ? chain_invalid : 2'd0);
+        increment_invalid = token_valid ? {1'b0, start_invalid || (short_active && short_skip)}
+                                        : (walk_active ? chain_invalid + {1'b0, walk_final && exit_invalid} : 2'd0);
         increment_lost    = (start_remove || (start_find && !start_walk)) && cut_saved;
     end
 

@@ -454,7 +454,8 @@ module qle_parser_tb;
                 table_write(connection, expected, p - length, 0, saved, 1'b0);
                 return;
             end
-            if (p + 24 > length) begin
+            // A cut header is judged once its eight common bytes are in.
+            if (p + 24 > length && (length - p < 8 || header_valid_at(p))) begin
                 for (longint k = 0; k < length - p; k++) saved[k] = walk_byte(p + k);
                 table_write(connection, expected, 0, int'(length - p), saved, (p >= 0) || walk_live);
                 return;

@@ -990,6 +990,178 @@ def evictions_back_to_back(script, rng, queue_pairs):
     script.read(qle.SEGMENTS_WALKED)
 
 
+# A common header that fails validation: type 0x3C, HLEN 24, PLEN 100.
+FAILED_COMMON = bytes([0x3C, 0x00, 0x18, 0x00, 0x64, 0x00, 0x00, 0x00])
+
+
+def invalid_cut_completed(script, rng):
+    """A segment cut 20 bytes into a failed header, with a strict CapsuleResp 8 bytes
+    into it. The failed header counts at once, and the search after it saves the
+    response as the cut header, which the next segment completes."""
+    peer = Peer(rng, 208)
+    if script.model.table.get((208, 0)) or script.model.table.get((208, 1)):
+        raise RuntimeError("queue pair 208 is already known")
+    peer.host.push(capsule_command(0x1008, 1, 0x02))
+    script.frame(peer.host.segment(72), 208, gap=2)
+    response = capsule_response(0x1008, 0x0077)
+    peer.controller.push(capsule_response(0x9008, 0) + FAILED_COMMON + response)
+    script.frame(peer.controller.segment(44), 208, gap=2)
+    script.read(qle.HEADERS_INVALID)
+    script.frame(peer.controller.segment(12), 208, gap=2)
+    script.check_records()
+    bank = qle.bank_of(208, 0x1008)
+    for address in (qle.HEADERS_INVALID, qle.EVENTS_LOST, qle.bank_register(bank, qle.BANK_MATCHED),
+                    qle.bank_register(bank, qle.BANK_MISSES)):
+        script.read(address)
+
+
+def invalid_cut_beside_holders(script, rng, queue_pairs):
+    """Four connections hold a CapsuleResp cut after 12 bytes while a fifth ends 12 bytes
+    into a failed CapsuleCmd header (HLEN 0x47). The failed header takes no slot, so all
+    four complete, and a later gap on the fifth connection loses nothing."""
+    holders = [Peer(rng, qp) for qp in queue_pairs[:4]]
+    fifth = Peer(rng, queue_pairs[4])
+    keys = KeyPool(rng, queue_pairs)
+    cids = {}
+    for peer in holders + [fifth]:
+        cids[peer.queue_pair] = [keys.take(queue_pair=peer.queue_pair)[1] for _ in range(2)]
+        for cid in cids[peer.queue_pair]:
+            peer.host.push(capsule_command(cid, 3, 0x01))
+        script.frame(peer.host.segment(144), peer.queue_pair, gap=2)
+    for peer in holders:
+        for cid in cids[peer.queue_pair]:
+            peer.controller.push(capsule_response(cid, peer.queue_pair))
+        script.frame(peer.controller.segment(36), peer.queue_pair, gap=2)
+    failed = bytes([0x04, 0x00, 0x47, 0x00, 0x48, 0x00, 0x00, 0x00]) + bytes(64)
+    first, second = cids[fifth.queue_pair]
+    fifth.controller.push(capsule_response(first, 1) + failed)
+    script.frame(fifth.controller.segment(36), fifth.queue_pair, gap=2)
+    script.read(qle.EVENTS_LOST)
+    for peer in holders:
+        script.frame(peer.controller.segment(12), peer.queue_pair, gap=2)
+    fifth.controller.take(20)
+    fifth.controller.push(capsule_response(second, 2))
+    script.frame(fifth.controller.segment(len(fifth.controller.pending)), fifth.queue_pair, gap=2)
+    script.check_records()
+    for address in (qle.EVENTS_LOST, qle.HEADERS_INVALID, qle.SEGMENTS_WALKED):
+        script.read(address)
+
+
+def invalid_cut_at_segment_end(script, rng, queue_pair):
+    """A failed header at every window position from 105 to 120 of a segment's last
+    beat, cut after 8 to 23 bytes. It is reached by a hop in that beat or, with no hop,
+    from the beat before. A strict CapsuleCmd after it, where one fits, is saved as the
+    cut header. Otherwise the walk ends in a failed search and the next segment is
+    searched. From 114 to 119 a strict CapsuleCmd also starts one byte into the failed
+    header, behind a strict pattern in the data before it."""
+    peer = Peer(rng, queue_pair)
+    keys = KeyPool(rng, [queue_pair])
+    peer.host.push(capsule_command(keys.take()[1], 2, 0x02))
+    script.frame(peer.host.segment(72), queue_pair, gap=2)
+    waiting = []
+    for position in range(105, 121):
+        for beats, data in ((2, position - 78), (3, position - 14)):
+            for variant in ("none", "after", "inside"):
+                gap = position % 4
+                room = 128 - position - 16 - gap
+                if variant == "after" and room < 0:
+                    continue
+                if variant == "inside" and (beats == 3 or not 114 <= position <= 119):
+                    continue
+                pdu = bytearray(data_pdu(0x06, data))
+                if variant == "inside":
+                    pdu[52:60] = capsule_command(0, 1, 0x02)[:8]
+                peer.host.push(bytes(pdu))
+                if variant == "none":
+                    peer.host.push(FAILED_COMMON + bytes(16))
+                    length = len(peer.host.pending) - 16 + (position * 5) % (128 - position - 7)
+                else:
+                    waiting.append(keys.take()[1])
+                    command = capsule_command(waiting[-1], 1 + position % 8, 0x02)
+                    if variant == "after":
+                        peer.host.push(FAILED_COMMON + bytes(gap) + command)
+                        length = len(peer.host.pending) - 72 + 8 + (position * 3) % (room + 1)
+                    else:
+                        peer.host.push(bytes([0x3C]) + command)
+                        length = len(peer.host.pending) - 72 + 8 + position % (120 - position)
+                frame = peer.host.build(length)
+                if beat_count(len(frame)) != beats:
+                    raise RuntimeError(f"segment end case at {position} spans {beat_count(len(frame))} beats")
+                peer.host.take(length)
+                script.frame(frame, queue_pair, gap=2)
+                script.read(qle.HEADERS_INVALID)
+                if variant == "none":
+                    peer.host.pending.clear()
+                    waiting.append(keys.take()[1])
+                    peer.host.push(capsule_command(waiting[-1], 3, 0x01))
+                script.frame(peer.host.segment(len(peer.host.pending)), queue_pair, gap=2)
+    for first in range(0, len(waiting), 10):
+        for cid in waiting[first:first + 10]:
+            peer.controller.push(capsule_response(cid, 0x0105))
+        script.frame(peer.controller.segment(len(peer.controller.pending)), queue_pair, gap=40)
+    script.check_records()
+    script.read(qle.EVENTS_LOST)
+
+
+def invalid_cut_short(script, rng, queue_pair):
+    """Segments of 8 to 10 bytes whose walk position holds a failed header at window
+    position 118 to 120, with and without a strict CapsuleResp that starts inside it."""
+    peer = Peer(rng, queue_pair)
+    keys = KeyPool(rng, [queue_pair])
+    peer.controller.push(capsule_response(keys.take()[1], 0))
+    script.frame(peer.controller.segment(24), queue_pair, gap=2)
+    for lead, length, strict in ((0, 8, False), (0, 10, False), (1, 9, False), (2, 10, False),
+                                 (0, 9, True), (0, 10, True), (1, 10, True)):
+        cid = keys.take()[1]
+        peer.host.push(capsule_command(cid, 4, 0x02))
+        script.frame(peer.host.segment(72), queue_pair, gap=2)
+        peer.controller.push(data_pdu(0x07, 30))
+        script.frame(peer.controller.segment(54 - lead), queue_pair, gap=2)
+        if strict:
+            peer.controller.push(bytes([0x3C]) + capsule_response(cid, lead << 4 | length))
+        else:
+            peer.controller.push(FAILED_COMMON + bytes(16))
+        script.frame(peer.controller.segment(length), queue_pair, gap=2)
+        script.read(qle.HEADERS_INVALID)
+        if not strict:
+            peer.controller.pending.clear()
+            peer.controller.push(capsule_response(cid, 0x0200 | lead << 4 | length))
+        script.frame(peer.controller.segment(len(peer.controller.pending)), queue_pair, gap=2)
+    script.check_records()
+
+
+def invalid_cut_merged(script, rng, queue_pair):
+    """A header cut after 1 to 7 bytes that the next segment brings to 8 to 23 bytes,
+    where it fails. That segment is searched from its first byte, and a strict
+    CapsuleResp found there is saved and completed by the segment after."""
+    peer = Peer(rng, queue_pair)
+    keys = KeyPool(rng, [queue_pair])
+    peer.controller.push(capsule_response(keys.take()[1], 0))
+    script.frame(peer.controller.segment(24), queue_pair, gap=2)
+    for cut in range(1, 8):
+        for strict in (False, True):
+            cid = keys.take()[1]
+            peer.host.push(capsule_command(cid, 5, 0x02))
+            script.frame(peer.host.segment(72), queue_pair, gap=2)
+            peer.controller.push(data_pdu(0x07, 10 + cut))
+            peer.controller.push(FAILED_COMMON)
+            if strict:
+                peer.controller.push(capsule_response(cid, 0x0300 | cut))
+                length = 16 - cut + cut % 3
+            else:
+                peer.controller.push(bytes(16))
+                length = 8 - cut + (cut * 5) % 16
+            script.frame(peer.controller.segment(34 + 2 * cut), queue_pair, gap=2)
+            script.frame(peer.controller.segment(length), queue_pair, gap=2)
+            script.read(qle.HEADERS_INVALID)
+            if not strict:
+                peer.controller.pending.clear()
+                peer.controller.push(capsule_response(cid, 0x0400 | cut))
+            script.frame(peer.controller.segment(len(peer.controller.pending)), queue_pair, gap=2)
+    script.check_records()
+    script.read(qle.EVENTS_LOST)
+
+
 def run_random(seed):
     rng = random.Random(seed)
     script = Script(f"random_{seed}", f"mixed traffic, seed {seed}")
@@ -1116,6 +1288,13 @@ def run_random(seed):
     bare_acknowledgements(script, rng, spare[15])
     reconnections(script, rng, spare[16:30])
     evictions_back_to_back(script, rng, spare[30:63])
+
+    # failed headers cut by the segment end after their common header
+    invalid_cut_completed(script, rng)
+    invalid_cut_beside_holders(script, rng, spare[63:68])
+    invalid_cut_at_segment_end(script, rng, spare[68])
+    invalid_cut_short(script, rng, spare[69])
+    invalid_cut_merged(script, rng, spare[70])
 
     peak = qle.event_fifo_peak(script.model.events)
     if peak > 40:

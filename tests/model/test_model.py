@@ -222,6 +222,43 @@ def test_padding_is_not_payload():
     assert model.counters[qle.EVENTS] == 0
 
 
+def test_failed_header_cut_after_its_common_header_is_searched_past():
+    model = qle.QleModel()
+    failed = bytes([0x3C, 0x00, 0x18, 0x00, 0x64, 0x00, 0x00, 0x00])
+    response = generate.capsule_response(0x1008, 0x0077)
+    command_segment(model, 208, 0, generate.capsule_command(0x1008, 1, 0x02), [10, 11])
+    response_segment(model, 208, 500, generate.capsule_response(0x9008, 0) + failed + response[:12], [20, 21])
+    assert model.counters[qle.HEADERS_INVALID] == 1
+    assert model.table[(208, 1)].saved == response[:12]
+    response_segment(model, 208, 544, response[12:], [30, 31])
+    assert [(record.cid, record.status) for record in model.records] == [(0x1008, 0x0077)]
+    assert model.counters[qle.EVENTS_LOST] == 0
+
+
+def test_failed_header_cut_takes_no_slot():
+    model = qle.QleModel()
+    failed = bytes([0x04, 0x00, 0x47, 0x00, 0x48, 0x00, 0x00, 0x00, 0, 0, 0, 0])
+    response_segment(model, 3, 0, generate.capsule_response(1, 0) + failed, [0, 1])
+    assert model.counters[qle.HEADERS_INVALID] == 1
+    assert (3, 1) not in model.table
+    assert model.slots == []
+
+
+@pytest.mark.parametrize("cut", range(1, 8))
+def test_saved_header_failing_on_its_common_header_is_searched_past(cut):
+    model = qle.QleModel()
+    failed = bytes([0x3C, 0x00, 0x18, 0x00, 0x64, 0x00, 0x00, 0x00])
+    command_segment(model, 5, 0, generate.capsule_command(0x77, 1, 0x02), [0, 1])
+    response = generate.capsule_response(0x77, 0x0300)
+    lead = generate.capsule_response(0x78, 0)
+    response_segment(model, 5, 100, lead + failed[:cut], [2, 3])
+    assert model.counters[qle.HEADERS_INVALID] == 0
+    response_segment(model, 5, 124 + cut, failed[cut:] + response[:10], [4, 5])
+    assert model.counters[qle.HEADERS_INVALID] == 1
+    response_segment(model, 5, 142, response[10:], [6, 7])
+    assert [record.cid for record in model.records] == [0x77]
+
+
 def test_least_recently_used_connection_is_replaced():
     model = qle.QleModel()
     pdu = generate.capsule_command(5, 1, 0x02)
