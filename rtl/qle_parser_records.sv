@@ -179,7 +179,9 @@ module qle_parser_records (
         logic [22:0] span [11];
         logic [22:0] wider [11];
 
-        span = here_full;
+        for (int b = 0; b < 11; b++) begin
+            span[b] = here_full[b];
+        end
         for (int step = 1; step < 11; step = 2 * step) begin
             for (int b = 0; b < 11; b++) begin
                 wider[b] = span[b];
@@ -187,7 +189,9 @@ module qle_parser_records (
                     wider[b] = span[b + step];
                 end
             end
-            span = wider;
+            for (int b = 0; b < 11; b++) begin
+                span[b] = wider[b];
+            end
         end
         for (int b = 0; b < 10; b++) begin
             after[b] = span[b + 1];
