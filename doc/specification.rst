@@ -213,7 +213,7 @@ connection         11    queue pair and direction
 expected sequence  32    sequence number of the next in-order payload byte
 distance           24    bytes from the expected sequence number to the next PDU header
 cut length         5     bytes received of a header cut by the last segment end, 0 to 23
-header valid       1     the cut header passed validation (cut of eight bytes or more)
+header valid       1     passed validation, always set for a cut of eight bytes or more
 response           1     the cut header is a CapsuleResp
 capsule            1     the cut header is a CapsuleCmd or a CapsuleResp
 slot               2     slot that holds the cut header's bytes
@@ -306,9 +306,17 @@ the same cycle. A search that finds none in the beat goes on in the next beat.
 A header cut by the end of a segment is saved with the connection's entry and
 a slot. The next in-sequence segment completes it from its leading bytes, and
 the event then takes the stamp of the beat that brings byte 23. A cut after
-fewer than eight bytes is validated when its common header is complete. A
-saved capsule header that a search or a SYN discards, or whose slot or entry
-is taken, is lost and counted.
+eight bytes or more is validated in its own segment and saved only when valid.
+One that fails counts in ``HEADERS_INVALID`` and the rest of the segment is
+searched from the byte after it, in the landing records, in the end records of
+positions 105 to 120 and in the short-segment path alike, and a strict header
+that the search finds there may be saved in its place. Stage 2 records for
+this which end positions hold an invalid header whose eight bytes are in the
+payload, and the first two strict headers from 106 to 120. A cut after fewer
+than eight bytes is validated in the segment that brings its eighth byte, and
+one that fails there is searched past from that segment's first byte. A saved
+capsule header that a search or a SYN discards, or whose slot or entry is
+taken, is lost and counted.
 
 Extraction
 ~~~~~~~~~~
