@@ -360,6 +360,24 @@ diagnosis and the fix of each.
      - none left by the router, none in sign-off
      - 16,541 final
      - qle_top_pass16.rst, qle_top_p25.png, signoff/qle_top_p25.txt
+   * - qle_bank and qle_stats rebuilt on the RTL with the parser and scrubber mends, views and whole sign-off
+     - final, whole sign-off
+     - bank +23.4, stats +67.7 (sign-off)
+     - 0
+     - bank +5.1, stats +5.4 (sign-off, FF)
+     - 0
+     - none in sign-off
+     - bank 1,295, stats 971 final
+     - qle_top_pass17.rst, signoff/qle_bank.txt, signoff/qle_stats.txt
+   * - qle_top seventeenth pass p26, the RTL with the mends through the flow of commit 4500fb1 from synthesis
+     - placement, in progress
+     -
+     -
+     -
+     -
+     -
+     - 81,533 cells synthesised
+     - qle_top_pass17.rst
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
@@ -370,7 +388,8 @@ the top's first layout, in ``qle_top_pass8.rst``, the ninth in
 ``qle_top_pass9.rst``, the tenth in ``qle_top_pass10.rst``, the eleventh
 in ``qle_top_pass11.rst``, the twelfth in ``qle_top_pass12.rst``, the
 thirteenth in ``qle_top_pass13.rst``, the fourteenth in
-``qle_top_pass14.rst``, the fifteenth in ``qle_top_pass15.rst`` and the
-sixteenth in ``qle_top_pass16.rst``. TNS of a repaired tree is the
+``qle_top_pass14.rst``, the fifteenth in ``qle_top_pass15.rst``, the
+sixteenth in ``qle_top_pass16.rst`` and the seventeenth in
+``qle_top_pass17.rst``. TNS of a repaired tree is the
 repair's sum over endpoints. The RTL freeze, with the outlines and the die area that follow
 from it, is recorded in ``rtl_freeze.rst``.

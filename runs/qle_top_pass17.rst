@@ -1,0 +1,56 @@
+qle_top seventeenth pass
+========================
+
+Two faults found after the freeze changed the RTL of the parser and of the
+bank, so the bank and the top are laid out again. The statistics partition's
+RTL is unchanged, and it was rebuilt with the same flow from a clean build
+folder. Run p26 takes the top through the flow of commit
+4500fb1 from synthesis, against the new partition views.
+
+Partitions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``qle_bank``
+     - ``qle_stats``
+   * - synthesised cells
+     - 7,041 (7,191 before)
+     - 6,003
+   * - outline
+     - 63.554 x 125.108 um (63.648 x 125.296 before)
+     - 53.110 x 104.220 um
+   * - setup at SS, sign-off
+     - +23.4 ps (+69.1 before)
+     - +67.7 ps
+   * - hold at FF, sign-off
+     - +5.1 ps
+     - +5.4 ps
+   * - static IR drop, worse rail
+     - 0.33%
+     - 0.51%
+   * - SLVT share of the final cells
+     - 12.6% of 7,927
+     - 16.6% of 6,322
+   * - verdict
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
+
+The bank loses its stamp counter copy, and its outline follows the smaller
+cell area at the same 52% utilization. The bank's read-cycle endpoints keep
+183.2 ps at SS at the macros' write enables and 256.0 ps at the result
+registers (``make read-cycle-slack``), against at least 120 ps.
+
+Top synthesis
+-------------
+
+The parser grows from 61,641 to 63,120 cells with the end-position records
+and the search after a failed cut header. The west strip that the outline
+step sizes for it is 142.29 um wide, and the core is 527.62 x 170.37 um. The
+M9 straps and so the sign-off feed points are unchanged.
+
+The floorplan of p26 reads 529.62 x 172.37 um, 3.07:1, with four channels
+of 11.998 um (``scripts/die_outline.tcl``), against 527.56 x 172.37 um and
+12.000 um on p20f.
