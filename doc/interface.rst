@@ -597,7 +597,8 @@ age is at least ``AGE_LIMIT``.
   has not applied yet, wherever that event waits, or with no event waiting
   against the stamp counter less six. It never invalidates an entry that an
   event already stamped would find unaged, so a completion finds its command
-  exactly when the command is not aged at the completion's stamp.
+  exactly when the command is not aged at the completion's stamp, and no
+  window near ``AGE_LIMIT`` leaves the outcome free.
 - An entry is invalidated within 16,384 cycles after it is aged at that
   reference stamp.
 
