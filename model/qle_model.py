@@ -106,7 +106,7 @@ def big_endian(data, offset, length):
 def header_is_valid(header):
     expected = HEADER_LENGTHS.get(header[0])
     plen = little_endian(header, 4, 4)
-    return expected is not None and header[2] == expected and plen >= expected
+    return expected is not None and header[2] == expected and expected <= plen < (1 << 24)
 
 
 def header_is_strict(common):

@@ -172,6 +172,15 @@ def test_header_cut_by_segment_end_is_completed_from_the_next():
     assert model.records[0].latency == 31 - 11
 
 
+def test_header_with_plen_of_two_to_the_24_fails_validation():
+    model = qle.QleModel()
+    data = bytearray(generate.data_pdu(0x06, 40))
+    data[4:8] = (1 << 24).to_bytes(4, "little")
+    command_segment(model, 2, 0, generate.capsule_command(5, 1, 0x02) + bytes(data), [0, 1, 2])
+    assert model.counters[qle.HEADERS_INVALID] == 1
+    assert model.counters[qle.EVENTS] == 1
+
+
 def test_retransmission_is_skipped():
     model = qle.QleModel()
     command = generate.capsule_command(9, 1, 0x02)
