@@ -73,7 +73,7 @@ LEVELS = qle_bank qle_stats qle_top
 
 .PHONY: ci ci-function ci-model ci-early $(addprefix ci-function-,$(LEVELS))
 
-ci: ci-model ci-function ci-flow ci-early
+ci: ci-model ci-function ci-flow ci-early stamp-floor
 
 ci-model:
 	python3 -m pytest -q tests/model
@@ -105,7 +105,7 @@ include scripts/flat.mk
 # the function runs of CI never replace them.
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 
-signoff: $(addprefix signoff-,$(LEVELS)) scan-shift xcheck targets flat-timing
+signoff: $(addprefix signoff-,$(LEVELS)) scan-shift xcheck stamp-floor targets flat-timing
 
 $(addprefix signoff-,$(PARTITIONS)): signoff-%: views-%
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*-full

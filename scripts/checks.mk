@@ -25,3 +25,10 @@ scan-shift-qle_bank scan-shift-qle_stats: scan-shift-%:
 scan-shift-qle_top:
 	BUILD=$(BUILD) scripts/scan_shift.py qle_top $(BUILD)/qle_top/results/$(SCAN_STAGE).odb \
 		$(BUILD)/qle_bank/results/6_final.odb $(BUILD)/qle_stats/results/6_final.odb
+
+# STAMP FLOOR
+# Three top bench runs inside a harness that watches the banks' event ports.
+.PHONY: stamp-floor
+
+stamp-floor:
+	BUILD=$(BUILD) scripts/stamp_floor.sh
