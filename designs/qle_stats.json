@@ -32,6 +32,7 @@
    "+test=forward",
    "+test=host",
    "+test=histogram",
+   "+test=saturation",
    "+test=reset",
    "+test=random +seed=3"
   ]

@@ -4,7 +4,7 @@ module qle_stats_tb;
     timeprecision 1ps;
 
     localparam logic [383:0] CLEARED = {256'd0, 4'd0, 22'd0, 22'h3FFFFF, 48'd0, 32'd0};
-    localparam int CYCLE_LIMIT = 400000;
+    localparam int CYCLE_LIMIT = 1200000;
 
     // DUT
     logic        core_clk;
@@ -299,6 +299,21 @@ module qle_stats_tb;
         expect_equal({name, " sum"}, longint'(model_snapshot[79:32]), sum);
     endtask
 
+    task automatic expect_full_bin(input string name, input int bin, input longint count, input int flags);
+        expect_equal({name, " count"}, longint'(model_snapshot[31:0]), count);
+        expect_equal({name, " value"}, longint'(model_snapshot[128 + 16 * bin +: 16]), 64'hFFFF);
+        expect_equal({name, " flags"}, longint'(model_snapshot[127:124]), longint'(flags));
+    endtask
+
+    // Bins at the reset shift of 6, where every bin holds at least one latency.
+    function automatic int latency_in_bin(input int bin);
+        int low;
+        int high;
+        low = (bin == 0) ? 0 : 1 << (5 + bin);
+        high = (bin == 15) ? 32'h3FFFFF : (1 << (6 + bin)) - 1;
+        return int'($urandom_range(high, low));
+    endfunction
+
     function automatic int pick_latency();
         case ($urandom_range(9))
             0: return 0;
@@ -470,19 +485,67 @@ module qle_stats_tb;
         expect_equal("single maximum", longint'(model_snapshot[123:102]), 1000);
         host_read(71, 1'b0);
         expect_equal("cleared record", longint'(model_snapshot == CLEARED), 1);
+    endtask
 
-        // Bin saturation
-        for (int i = 0; i < 65538; i++)
-            update(72, 32'h3FFFFF);
-        update(72, 5);
-        host_read(72, 1'b0);
-        expect_equal("bin 15", longint'(model_snapshot[128 + 16 * 15 +: 16]), 64'hFFFF);
-        expect_equal("bin saturated", longint'(model_snapshot[127:124]), 64'b1100);
-        expect_snapshot("saturation", 65539, 65538 * 64'h3FFFFF + 5);
-        update(72, 32'h3FFFFF);
-        host_read(72, 1'b1);
-        host_read(72, 1'b0);
-        expect_equal("flags after clear", longint'(model_snapshot[127:124]), 0);
+    // Every bin is filled to 0xFFFF through the forward paths, read while full and pushed past it.
+    task automatic test_saturation();
+        int namespaces [16];
+        int remaining [16];
+        int active [$];
+        int next_bin;
+        int slot;
+        int bin;
+
+        foreach (namespaces[k]) begin
+            namespaces[k] = 80 + k;
+            remaining[k] = 16'hFFFF;
+        end
+
+        // Fill four bins at a time in random order
+        active = {0, 1, 2, 3};
+        next_bin = 4;
+        while (active.size() > 0) begin
+            slot = $urandom_range(active.size() - 1);
+            bin = active[slot];
+            update(namespaces[bin], latency_in_bin(bin));
+            remaining[bin]--;
+            if (remaining[bin] == 0) begin
+                if (next_bin < 16) begin
+                    active[slot] = next_bin;
+                    next_bin++;
+                end else begin
+                    active.delete(slot);
+                end
+            end
+        end
+
+        // Full bins read twice
+        // The first read takes its slot while an update to another namespace waits with a latency in the
+        // same bin, so that the read stage sees that bin selected. Neither read may change the record.
+        for (int k = 0; k < 16; k++) begin
+            wait_host();
+            host_request(namespaces[k], 1'b0);
+            update(127, latency_in_bin(k));
+            wait_host();
+            read_snapshot();
+            expect_full_bin("full bin", k, 65535, 4'b1000);
+            host_read(namespaces[k], 1'b0);
+            expect_full_bin("full bin read again", k, 65535, 4'b1000);
+        end
+
+        // Past the full bins at distances 1 and 2
+        for (int k = 0; k < 16; k++) begin
+            update(namespaces[k], latency_in_bin(k));
+            update(namespaces[(k + 1) % 16], latency_in_bin((k + 1) % 16));
+            update(namespaces[k], latency_in_bin(k));
+        end
+        for (int k = 0; k < 16; k++) begin
+            host_read(namespaces[k], 1'b1);
+            expect_full_bin("saturated bin", k, 65538, 4'b1100);
+            host_read(namespaces[k], 1'b0);
+            expect_equal("record after clear", longint'(model_snapshot == CLEARED), 1);
+        end
+        host_read(127, 1'b0);
     endtask
 
     task automatic test_reset();
@@ -576,6 +639,7 @@ module qle_stats_tb;
             "forward": test_forward();
             "host": test_host();
             "histogram": test_histogram();
+            "saturation": test_saturation();
             "reset": test_reset();
             "random": random_traffic(30000, 70, 5, 3000);
             default: fail({"unknown test ", test});
