@@ -36,7 +36,7 @@ Partitions
      - 16.6% of 6,322
    * - verdict
      - SIGNOFF PASS, 27 checks
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 27 checks
 
 The bank loses its stamp counter copy, and its outline follows the smaller
 cell area at the same 52% utilization. The bank's read-cycle endpoints keep
