@@ -54,3 +54,34 @@ M9 straps and so the sign-off feed points are unchanged.
 The floorplan of p26 reads 529.62 x 172.37 um, 3.07:1, with four channels
 of 11.998 um (``scripts/die_outline.tcl``), against 527.56 x 172.37 um and
 12.000 um on p20f.
+
+Placement
+---------
+
+Global placement took 38 minutes and the placement repair 42 minutes on
+eight threads. The repair ends with a setup repair, which stops at +2.4 ps
+against its 50 ps margin after 2,783 resizes, 144 buffers and 13 clones,
+with the walker's ``search`` and the resync table's ``held_cut`` registers
+last in its log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed top, ideal clocks (``make timing-qle_top``, ``make congestion-qle_top``)
+     - p26
+   * - setup at SS, worst
+     - +2.4 ps
+   * - hold at FF, worst
+     - +7.4 ps
+   * - slew and capacitance violations
+     - none
+   * - trial global route overflow
+     - none, 23.4% of the tracks used, 1,493,394 um of wire
+   * - SLVT share at global placement
+     - 9.8% of 76,686 cells
+   * - floorplan check (``make check-qle_top``)
+     - 0 failed
+
+``make check-qle_top`` now reads the partitions' slow Liberty views from the
+view stems, where it had looked only in the platform folder and failed on the
+top. The layout picture of the placement is ``qle_top_p26_place.png``.

@@ -385,8 +385,14 @@ if {$level ne "qle_top"} {
 }
 
 # CONSTRAINTS
+# A partition's slow view comes from the stems in PARTITION_VIEWS.
 foreach master [lsort -unique [lmap inst $macros {[$inst getMaster] getName}]] {
   set file $platform/$master.lib
+  foreach stem [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : ""}] {
+    if {[file tail $stem] eq $master} {
+      set file ${stem}_slow.lib
+    }
+  }
   if {[file exists $file]} {
     read_liberty $file
   } else {

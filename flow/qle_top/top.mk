@@ -94,7 +94,8 @@ image-qle_top:
 	$(PYTHON_EXE) flow/scripts/top_image.py
 
 check-qle_top:
-	DATABASE=$(top_results)/3_3_place_gp.odb $(OPENROAD) scripts/check_floorplan.tcl
+	DATABASE=$(top_results)/3_3_place_gp.odb PARTITION_VIEWS="$(abspath $(BANK_VIEW)) $(abspath $(STATS_VIEW))" \
+	$(OPENROAD) scripts/check_floorplan.tcl
 	DATABASE=$(top_results)/3_3_place_gp.odb $(OPENROAD) scripts/vt_share.tcl
 
 # BUMP FEED POINTS
