@@ -58,7 +58,7 @@ of 11.998 um (``scripts/die_outline.tcl``), against 527.56 x 172.37 um and
 Placement
 ---------
 
-Global placement took 38 minutes and the placement repair 42 minutes on
+Global placement took 28 minutes and the resize and repair step 42 minutes on
 eight threads. The repair ends with a setup repair, which stops at +2.4 ps
 against its 50 ps margin after 2,783 resizes, 144 buffers and 13 clones,
 with the walker's ``search`` and the resync table's ``held_cut`` registers
