@@ -370,14 +370,14 @@ diagnosis and the fix of each.
      - bank 1,295, stats 971 final
      - qle_top_pass17.rst, signoff/qle_bank.txt, signoff/qle_stats.txt
    * - qle_top seventeenth pass p26, the RTL with the mends through the flow of commit 4500fb1 from synthesis
-     - placement, in progress
-     -
-     -
-     -
-     -
+     - detailed placement, tree step running
+     - +2.4 after the placement repair (ideal clocks)
+     - 0
+     - +7.4 (ideal clocks, FF)
+     - 0 in a trial global route
      -
      - 81,533 cells synthesised
-     - qle_top_pass17.rst
+     - qle_top_pass17.rst, qle_top_p26_place.png
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
