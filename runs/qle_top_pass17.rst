@@ -85,3 +85,46 @@ last in its log.
 ``make check-qle_top`` now reads the partitions' slow Liberty views from the
 view stems, where it had looked only in the platform folder and failed on the
 top. The layout picture of the placement is ``qle_top_p26_place.png``.
+
+Tree and global route
+---------------------
+
+The tree step took 59 minutes on eight threads. Its setup repair stops at
+-29.2 ps on 26 endpoints, the worst into the resync table's ``held_cut[3]``,
+where p24's stopped at -0.3 ps. Its hold repair reaches its 10 ps margin with
+8,939 buffers (p24: 6,532), starting from -98.3 ps at the ingress stage's
+``out_keep[48]``.
+
+Global routing ends without overflow, with 25.5% of the tracks used and
+1,649,873 um of wire. The hold repair on the global routes adds 33 buffers
+and stops at -6.8 ps against its 10 ps margin on the parser's
+``token_head[18]``, and the stream stages' repair with its 25 ps allowance
+adds three more and ends at +1.4 ps. The slew passes find 19 drivers over
+their limit, resize 12, and leave eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at the end of the global-route step
+     - p26
+     - p25
+   * - setup at SS, WNS and TNS
+     - -83.8 ps, -11.03 ns
+     - -74.3 ps, -10.82 ns
+   * - hold at FF, worst
+     - +1.4 ps
+     - +6.0 ps
+   * - hold buffers added at global route
+     - 36
+     - 780
+   * - slew violations
+     - 13
+     - 2
+   * - overflow
+     - 0
+     - 0
+
+Detailed routing of p26 started from this database on eight threads and was
+running, at 39.4 GB, when this record was written. The ECO step, fill,
+finish and the whole sign-off of the top on this RTL have not run, so none
+of the top's sign-off figures on this RTL exists yet.

@@ -370,11 +370,11 @@ diagnosis and the fix of each.
      - bank 1,295, stats 971 final
      - qle_top_pass17.rst, signoff/qle_bank.txt, signoff/qle_stats.txt
    * - qle_top seventeenth pass p26, the RTL with the mends through the flow of commit 4500fb1 from synthesis
-     - detailed placement, tree step running
-     - +2.4 after the placement repair (ideal clocks)
+     - global route, detailed routing running
+     - +2.4 after the placement repair (ideal clocks), -29.2 after the tree step's setup repair, -83.8 at global route
+     - 0 after placement, -11.03 ns at global route
+     - +10.0 after the tree step's hold repair (8,939 buffers), +1.4 at global route
      - 0
-     - +7.4 (ideal clocks, FF)
-     - 0 in a trial global route
      -
      - 81,533 cells synthesised
      - qle_top_pass17.rst, qle_top_p26_place.png
