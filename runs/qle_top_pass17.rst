@@ -125,6 +125,7 @@ their limit, resize 12, and leave eight.
      - 0
 
 Detailed routing of p26 started from this database on eight threads and was
-running, at 39.4 GB, when this record was written. The ECO step, fill,
+in its tenth round when this record was written, after 56555, 16400, 15418, 2471, 872, 387, 197, 129, 105 violations at the
+ends of its first rounds, at up to 40.8 GB. The ECO step, fill,
 finish and the whole sign-off of the top on this RTL have not run, so none
 of the top's sign-off figures on this RTL exists yet.
