@@ -503,7 +503,7 @@ Every saved cut header takes a slot, whatever its type. A header that the
 segment end cuts after eight bytes or more is judged in that segment, and one
 that fails validation is not saved. It counts in ``HEADERS_INVALID``, takes no
 slot, counts nothing in ``EVENTS_LOST``, and the search after it may find the
-header that the segment end cuts. It keeps its connection's
+header that the segment end cuts. A saved cut header keeps its connection's
 slot, or else takes a free one, or else the slot written least recently. The
 connection that loses that slot keeps its cut header without the bytes, and
 that header gives no event. A cut header that has lost its bytes takes no slot
