@@ -525,7 +525,6 @@ class QleModel:
             else:
                 plen = self.header(segment, header, segment.cycles[needed - 1])
             if plen is None:
-                self.ambiguities.append("a saved header fails validation in the next segment")
                 position = self.search(payload, 0)
             else:
                 position = plen - len(saved)

@@ -313,6 +313,7 @@ class Script:
         self.baselines = {}
         self.group = 0
         self.stream_end = 0
+        self.invalid_cuts = []
 
     def add(self, key, words):
         self.entries.append((self.phase, key, self.order, words))
@@ -538,9 +539,14 @@ class Connection:
             self.invalid.append(self.taken + len(self.pending))
         self.pending += pdu
 
-    def cuts_invalid_header(self, length):
+    def invalid_depth(self, length):
+        """Bytes of a failed header that a segment of this length ends inside, or 0."""
         end = self.taken + length
-        return any(start < end < start + 24 for start in self.invalid)
+        return next((end - start for start in self.invalid if start < end < start + 24), 0)
+
+    def invalid_ahead(self):
+        """Offset in the pending bytes of the next failed header, or None."""
+        return next((start - self.taken for start in self.invalid if start >= self.taken), None)
 
     def build(self, length, **options):
         source, destination = self.ports
@@ -736,6 +742,20 @@ def passing_frame(rng):
     return bytes(frame)
 
 
+def send_segment(script, connection, frame, depth, **options):
+    """Sends a segment, and notes the bytes of a failed header that its end cuts where
+    the walk reaches that header and judges it."""
+    model = script.model
+    invalid = model.counters[qle.HEADERS_INVALID]
+    script.frame(frame, connection.queue_pair, **options)
+    judged = model.counters[qle.HEADERS_INVALID] > invalid
+    entry = model.table.get((connection.queue_pair, connection.direction))
+    if depth >= 8 and judged and entry is None:
+        script.invalid_cuts.append(depth)
+    elif 0 < depth < 8 and entry is not None and len(entry.saved) == depth:
+        script.invalid_cuts.append(depth)
+
+
 def segment_frames(script, rng, connections, last):
     """Cuts the pending bytes of the connections into interleaved segments of any length."""
     model = script.model
@@ -758,7 +778,9 @@ def segment_frames(script, rng, connections, last):
         if last is connection and connection.sent and rng.random() < 0.08:
             sequence, payload = connection.sent[-1]
             source, destination = connection.ports
-            script.frame(tcp_frame(payload, source, destination, sequence), queue_pair)
+            frame = tcp_frame(payload, source, destination, sequence)
+            if not model.probe(frame, queue_pair, [0] * beat_count(len(frame))):
+                script.frame(frame, queue_pair)
 
         if rng.random() < 0.08:
             script.frame(passing_frame(rng), rng.randrange(1024), gap=rng.choice((0, 1, 3)))
@@ -770,9 +792,13 @@ def segment_frames(script, rng, connections, last):
             if rng.random() < (0.4 if cut_capsule else 0.04 if not entry.saved else 0):
                 connection.take(rng.randint(1, 200))
 
+        # cut inside a failed header
+        failed = connection.invalid_ahead()
         for _ in range(40):
             roll = rng.random()
-            if roll < 0.12:
+            if failed is not None and failed + 23 <= PAYLOAD_MAXIMUM and rng.random() < 0.6:
+                length = failed + 1 + len(script.invalid_cuts) % 23
+            elif roll < 0.12:
                 length = rng.randint(1, 8)
             elif roll < 0.5:
                 length = rng.randint(9, 400)
@@ -782,8 +808,7 @@ def segment_frames(script, rng, connections, last):
             options = frame_options(rng)
             if length <= 5 and rng.random() < 0.5:
                 options["padding"] = qle.STRICT_RESPONSE + bytes(16)
-            if connection.cuts_invalid_header(length):
-                continue
+            depth = connection.invalid_depth(length)
             frame = connection.build(length, **options)
             if not model.probe(frame, queue_pair, [0] * beat_count(len(frame))):
                 break
@@ -791,7 +816,8 @@ def segment_frames(script, rng, connections, last):
             raise RuntimeError(f"no clear cut for queue pair {queue_pair}")
         connection.take(length)
         bubbles = rng.randrange(1 << 16) & rng.randrange(1 << 16) if rng.random() < 0.2 else 0
-        script.frame(frame, queue_pair, gap=rng.choice((0, 0, 0, 1, 2, 6)), bubbles=bubbles)
+        send_segment(script, connection, frame, depth, gap=rng.choice((0, 0, 0, 1, 2, 6)),
+                     bubbles=bubbles)
         last = connection
 
 
@@ -1264,7 +1290,7 @@ def run_random(seed):
                 peer.waiting.append(cid)
                 if rng.random() < 0.2:
                     peer.host.push(data_pdu(0x06, rng.randint(1, 400)))
-            if rng.random() < 0.15:
+            if rng.random() < 0.25:
                 peer.host.push(invalid_pdu(rng.choice((24, 72, 100))), invalid=True)
 
         connections = [c for qp in active for c in (peers[qp].host, peers[qp].controller)]
@@ -1299,6 +1325,8 @@ def run_random(seed):
     peak = qle.event_fifo_peak(script.model.events)
     if peak > 40:
         raise RuntimeError(f"random run offers too dense a burst (event FIFO {peak})")
+    if len(script.invalid_cuts) < 10:
+        raise RuntimeError(f"random run ends only {len(script.invalid_cuts)} segments inside failed headers")
     script.end()
     return script
 
@@ -2060,6 +2088,10 @@ def main():
         path = script.write_file(arguments.output)
         print(f"{path}: {len(script.model.records)} records in the last phase, "
               f"{script.now} cycles in the last phase")
+        if script.invalid_cuts:
+            depths = " ".join(str(depth) for depth in sorted(script.invalid_cuts))
+            print(f"{path}: {len(script.invalid_cuts)} segment ends inside failed headers, "
+                  f"after {depths} bytes")
 
 
 if __name__ == "__main__":
