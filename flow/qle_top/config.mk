@@ -204,6 +204,21 @@ export ECO_REGISTER_MARGIN = 6
 export ECO_SLVT_SHARE = 20
 export ECO_HOLD_TARGET = 10
 
+# top_eco_route.tcl then buffers what the swaps leave, in at most
+# ECO_BUFFER_PASSES passes for hold and as many for slew, and routes the
+# changed nets again. On p26 the swaps left hold misses whose paths hold
+# only registers, the slowest of which stands at the regular flavour
+# already, and nine drivers over their slew limit. A hold buffer goes in
+# only where the endpoint keeps ECO_BUFFER_SETUP_MARGIN ps of setup, and
+# only up to ECO_BUFFER_HOLD_TARGET ps of hold. Up to 10 ps the step put
+# 35 buffers into p26, 15 of them in the parser's strip, and detailed
+# routing then lengthened seven nets there by up to 5.5 times.
+export ECO_BUFFER_PASSES = 3
+export ECO_BUFFER_HOLD_TARGET = 3
+export ECO_BUFFER_SETUP_MARGIN = 50
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
+
 # FILLER CELLS
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/top_fill.tcl
 

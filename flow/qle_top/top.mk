@@ -39,18 +39,23 @@ grt-qle_top: cts-qle_top
 	fi
 
 # The ECO step swaps flavours on the detailed router's result, kept as
-# 5_2_route_drt.odb, and writes 5_2_route.odb, which the fill step reads.
-# Its parasitics are extracted in a run before it.
+# 5_2_route_drt.odb, and writes 5_2_eco_swap.odb. Its parasitics are
+# extracted in a run before it. The ECO route step then buffers what the
+# swaps leave and writes 5_2_route.odb, which the fill step reads.
 route-qle_top: grt-qle_top
 	if [ ! -e $(top_results)/5_2_route_drt.odb ] || \
 	   [ $(top_results)/5_1_grt.odb -nt $(top_results)/5_2_route_drt.odb ]; then \
 	  $(top_orfs) do-5_2_route && \
 	  mv $(top_results)/5_2_route.odb $(top_results)/5_2_route_drt.odb; \
 	fi
-	if [ ! -e $(top_results)/5_2_route.odb ] || \
-	   [ $(top_results)/5_2_route_drt.odb -nt $(top_results)/5_2_route.odb ]; then \
+	if [ ! -e $(top_results)/5_2_eco_swap.odb ] || \
+	   [ $(top_results)/5_2_route_drt.odb -nt $(top_results)/5_2_eco_swap.odb ]; then \
 	  $(top_orfs) run RUN_SCRIPT=$(abspath flow/scripts/top_eco_parasitics.tcl) RUN_LOG_NAME_STEM=5_2_eco_parasitics && \
 	  $(top_orfs) run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=5_2_eco; \
+	fi
+	if [ ! -e $(top_results)/5_2_route.odb ] || \
+	   [ $(top_results)/5_2_eco_swap.odb -nt $(top_results)/5_2_route.odb ]; then \
+	  $(top_orfs) run RUN_SCRIPT=$(abspath flow/scripts/top_eco_route.tcl) RUN_LOG_NAME_STEM=5_2_eco_route; \
 	fi
 	$(top_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 

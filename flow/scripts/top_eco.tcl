@@ -188,4 +188,4 @@ report_tns
 puts "max slew violations [sta::max_slew_violation_count]"
 
 # RESULTS
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_swap.odb
