@@ -204,7 +204,8 @@ that must show each case handled.
        straight, and on p20's tree detailed routing leaves 330 violations,
        287 of them above the first channel (run p20b). With 20 rounds
        instead of 6, detailed routing of the same global route ends
-       without a violation (run p20e), and sign-off finds none.
+       without a violation (run p20e), and sign-off finds none. On the
+       RTL with the two mends, run p26 ends without one after round 16.
      - top global and detailed routing, runs/qle_top_pass6.rst to
        runs/qle_top_pass13.rst
 

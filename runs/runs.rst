@@ -370,14 +370,32 @@ diagnosis and the fix of each.
      - bank 1,295, stats 971 final
      - qle_top_pass17.rst, signoff/qle_bank.txt, signoff/qle_stats.txt
    * - qle_top seventeenth pass p26, the RTL with the mends through the flow of commit 4500fb1 from synthesis
-     - global route, detailed routing running
-     - +2.4 after the placement repair (ideal clocks), -29.2 after the tree step's setup repair, -83.8 at global route
-     - 0 after placement, -11.03 ns at global route
-     - +10.0 after the tree step's hold repair (8,939 buffers), +1.4 at global route
+     - GDS, whole sign-off
+     - +2.4 after the placement repair (ideal clocks), -83.8 at global route, -197.9 routed, -115.8 after the flavour swaps and in sign-off
+     - -11.03 ns at global route, -4.43 ns in sign-off
+     - +1.4 at global route, -10.7 in sign-off on two endpoints
      - 0
-     -
-     - 81,533 cells synthesised
-     - qle_top_pass17.rst, qle_top_p26_place.png
+     - none in detailed routing after 17 rounds, none in sign-off
+     - 16,647
+     - qle_top_pass17.rst, qle_top_p26_place.png, signoff/qle_top_p26.txt
+   * - qle_top p26b, p26 through the ECO route step with a 10 ps hold target
+     - GDS, whole sign-off
+     - -324.9 in sign-off
+     - -26.44 ns in sign-off
+     - +2.7 in sign-off
+     - 0
+     - none in sign-off
+     - 16,650
+     - qle_top_pass17.rst, signoff/qle_top_p26b.txt
+   * - qle_top p26c, p26 through the ECO route step with a 3 ps hold target
+     - GDS, whole sign-off
+     - -115.8 before the ECO route step, -116.7 in sign-off
+     - -4.42 ns in sign-off
+     - +1.8 in sign-off, -2.7 in flat timing
+     - 0
+     - none in sign-off
+     - 16,648
+     - qle_top_pass17.rst, qle_top_final.png, signoff/qle_top.txt
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
