@@ -181,7 +181,7 @@ misses that the swaps leave run between two registers with nothing in
 between, such as the merge's ``upd_valid`` into the scan input of
 ``sequence_number[0]``, 75 ps later on the register tree, or from the input
 ``rec_ready`` into the record queue's ``rec_valid``. The nine slew drivers
-are six logic cells and a register of the parser, three of the tree step's
+are four logic cells and a register of the parser, three of the tree step's
 HB4xp67 hold buffers and the distributor's driver of ``evt_stamp[21]``.
 
 Sign-off of p26
@@ -284,11 +284,12 @@ nets lost their wires and were routed again.
 
 Detailed routing took 46 minutes at up to 45.6 GB, and ended without a
 violation after its sixth round, from 1,177, 94, 37, 12 and 12 after the
-first five. Two nets grew by more than half, the parser's ``_010583_``
-from 19.8 to 39.8 fF and one of the merge from 14.2 to 22.6 fF. Timed at
-SS and FF on the parasitics of the flow's final extraction, p26c reads
--116.7 ps of setup on 178 endpoints and 4.42 ns in all, +1.8 ps of hold and ten pins over their slew
-limit, the worst at 379 ps on the parser's ``second_data[61]``.
+first five. Two nets grew by more than half, the parser's ``_010583_`` from
+19.8 to 39.8 fF and one of the merge from 14.2 to 22.6 fF. Timed at SS and
+FF on the parasitics of the flow's final extraction, p26c reads -116.7 ps
+of setup on 178 endpoints and 4.42 ns in all, +1.8 ps of hold and ten pins
+over their slew limit, the worst at 379 ps on the parser's
+``second_data[61]``.
 
 Sign-off of p26c
 ----------------
