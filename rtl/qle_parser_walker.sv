@@ -616,7 +616,6 @@ module qle_parser_walker (
     logic [4:0]  exit_cut_count;
     logic [4:0]  exit_copy_index;
     logic        exit_copy_response;   // response bytes reach the window only up to position 107
-    logic [6:0]  exit_skip;            // end_skip of the cut header
     logic        exit_invalid;         // the cut header fails on its eight common bytes
     logic        exit_drop;            // and the search after it finds no strict header
 
@@ -626,7 +625,8 @@ module qle_parser_walker (
     logic [4:0]  hop_exit_count [3];
     logic [4:0]  hop_exit_index [3];
     logic        hop_exit_response [3];
-    logic [6:0]  hop_exit_skip [3];
+    logic        hop_exit_invalid [3];
+    logic        hop_exit_drop [3];
     logic [23:0] hop_step [3];
     logic [23:0] hop_split [3];
     logic [23:0] chain_split;
@@ -667,7 +667,22 @@ module qle_parser_walker (
         return {invalid, after[0], after[4:1], after[5]};
     endfunction
 
+    // The search past each end position reads registers only, so it is formed for
+    // all sixteen ahead of the chain, and each hop selects its own by position.
+    logic [6:0] skip_record [16];
+    logic [4:0] skip_count [16];
+
     always_comb begin
+        for (int q = 0; q < 16; q++) begin
+            skip_record[q] = end_skip(7'(105 + q), end_invalid, end_search);
+            skip_count[q]  = 5'(beat_end - (8'd105 + {4'd0, skip_record[q][4:1]}));
+        end
+    end
+
+    always_comb begin
+        logic [6:0] hop_skip;
+        logic [4:0] hop_skip_count;
+
         for (int k = 0; k < 3; k++) begin
             hop_exit_copy[k]     = hop_record[k][20] && !hop_record[k][9] && hop_record[k][24];
             hop_exit_cut[k]      = hop_record[k][21] || hop_exit_copy[k];
@@ -682,7 +697,25 @@ module qle_parser_walker (
                     hop_exit_response[k] = end_header[q - 105][12];
                 end
             end
-            hop_exit_skip[k] = end_skip(hop_record[k][6:0], end_invalid, end_search);
+            // search past an invalid cut header
+            hop_skip       = '0;
+            hop_skip_count = '0;
+            for (int q = 0; q < 16; q++) begin
+                if (5'(hop_record[k][6:0] - 7'd105) == 5'(q)) begin
+                    hop_skip       = skip_record[q];
+                    hop_skip_count = skip_count[q];
+                end
+            end
+            hop_exit_invalid[k] = hop_exit_copy[k] && hop_skip[6];
+            hop_exit_drop[k]    = hop_exit_invalid[k] && !hop_skip[5];
+            if (hop_exit_invalid[k]) begin
+                hop_exit_copy[k]     = hop_skip[5];
+                hop_exit_cut[k]      = hop_skip[5];
+                hop_exit_position[k] = 7'd105 + {3'd0, hop_skip[4:1]};
+                hop_exit_count[k]    = hop_skip_count;
+                hop_exit_index[k]    = {1'b0, hop_skip[4:1]};
+                hop_exit_response[k] = hop_skip[0];
+            end
             hop_step[k]  = {15'd0, hop_record[k][8:0]} - 24'd64;
             hop_split[k] = split_hot(hop_step[k][6:0]);
         end
@@ -690,6 +723,7 @@ module qle_parser_walker (
 
     always_comb begin
         logic [1:0] last;
+        logic [6:0] idle_skip;
 
         last = hop_active[2] ? 2'd2 : (hop_active[1] ? 2'd1 : 2'd0);
         chain_record       = hop_record[last][22:0];
@@ -701,7 +735,8 @@ module qle_parser_walker (
         exit_cut_count     = hop_exit_count[last];
         exit_copy_index    = hop_exit_index[last];
         exit_copy_response = hop_exit_response[last];
-        exit_skip          = hop_exit_skip[last];
+        exit_invalid       = hop_exit_invalid[last];
+        exit_drop          = hop_exit_drop[last];
 
         chain_cut           = chain_record[21];
         chain_cut_record    = chain_record[12:0];
@@ -731,19 +766,19 @@ module qle_parser_walker (
                     exit_copy_response = end_header[q - 105][12];
                 end
             end
-            exit_skip           = end_skip(loop_pointer[6:0], end_invalid, end_search);
-        end
 
-        // search past an invalid cut header
-        exit_invalid = exit_copy && exit_skip[6];
-        exit_drop    = exit_invalid && !exit_skip[5];
-        if (exit_invalid) begin
-            exit_copy          = exit_skip[5];
-            exit_cut           = exit_skip[5];
-            exit_cut_position  = 7'd105 + {3'd0, exit_skip[4:1]};
-            exit_cut_count     = 5'(beat_end - (8'd105 + {4'd0, exit_skip[4:1]}));
-            exit_copy_index    = {1'b0, exit_skip[4:1]};
-            exit_copy_response = exit_skip[0];
+            // search past an invalid cut header
+            idle_skip    = end_skip(loop_pointer[6:0], end_invalid, end_search);
+            exit_invalid = exit_copy && idle_skip[6];
+            exit_drop    = exit_invalid && !idle_skip[5];
+            if (exit_invalid) begin
+                exit_copy          = idle_skip[5];
+                exit_cut           = idle_skip[5];
+                exit_cut_position  = 7'd105 + {3'd0, idle_skip[4:1]};
+                exit_cut_count     = 5'(beat_end - (8'd105 + {4'd0, idle_skip[4:1]}));
+                exit_copy_index    = {1'b0, idle_skip[4:1]};
+                exit_copy_response = idle_skip[0];
+            end
         end
     end
 

@@ -32,3 +32,13 @@ scan-shift-qle_top:
 
 stamp-floor:
 	BUILD=$(BUILD) scripts/stamp_floor.sh
+
+# WALKER EQUIVALENCE
+# The walker's outputs and next state are proved equal to those of
+# WALKER_REFERENCE in every register state, for changes meant for timing only.
+WALKER_REFERENCE ?= 0f834fe
+
+.PHONY: walker-equivalence
+
+walker-equivalence:
+	BUILD=$(BUILD) REFERENCE=$(WALKER_REFERENCE) scripts/walker_equivalence.sh
