@@ -153,11 +153,15 @@ export TREE_REPAIR = setup hold
 # with GRT_HOLD_MARGIN ps in hand, and the stream stages' data registers
 # with a hold uncertainty of STREAM_HOLD_UNCERTAINTY ps, the SDC's 10 ps and
 # 25 more. After routing, run p24 still missed hold by up to 8.6 ps outside
-# the stream with a margin of 5 ps.
+# the stream with a margin of 5 ps. The registers that capture a partition
+# output get PARTITION_HOLD_UNCERTAINTY ps, the SDC's 10 ps and 6 more, since
+# flat timing reads hold on those paths up to 6 ps worse than the partitions'
+# timing models.
 export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_HOLD_MARGIN = 10
 export STREAM_HOLD_UNCERTAINTY = 35
+export PARTITION_HOLD_UNCERTAINTY = 16
 
 # Drivers of pins over their slew limit on the global routes move up one
 # drive strength a pass, in up to GRT_SLEW_PASSES passes.

@@ -9,6 +9,11 @@ load_design 5_2_eco_swap.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/5_2_eco.spef
 source [file join [file dirname [info script]] top_slew.tcl]
+
+# The registers that capture a partition output keep the larger hold
+# uncertainty of the global-route step.
+source [file join [file dirname [info script]] top_partition_capture.tcl]
+set_clock_uncertainty -hold $::env(PARTITION_HOLD_UNCERTAINTY) [partition_capture_clocks]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -55,9 +55,20 @@ foreach stage {u_stream_channel1 u_stream_channel2 u_stream_channel3 u_stream_eg
 }
 set_clock_uncertainty -hold $::env(STREAM_HOLD_UNCERTAINTY) $stream_clocks
 set_false_path -hold -to $stream_scan
+
+# PARTITION OUTPUTS
+# Flat timing of p26c missed hold by 2.7 ps on six paths from a bank's
+# result registers into the merge, which the bank's timing model read as met.
+# The registers that capture a partition output are repaired in the same
+# pass with a hold uncertainty of PARTITION_HOLD_UNCERTAINTY ps.
+source [file join [file dirname [info script]] top_partition_capture.tcl]
+set partition_clocks [partition_capture_clocks]
+puts "Partition capture registers: [llength $partition_clocks]"
+set_clock_uncertainty -hold $::env(PARTITION_HOLD_UNCERTAINTY) $partition_clocks
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
 unset_path_exceptions -hold -to $stream_scan
 unset_clock_uncertainty -hold $stream_clocks
+unset_clock_uncertainty -hold $partition_clocks
 global_route -start_incremental
 source $::env(PRE_DETAIL_PLACE_TCL)
 detailed_placement {*}$::env(LEGALIZER_REACH)
