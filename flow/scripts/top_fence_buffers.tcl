@@ -1,11 +1,15 @@
-# WEST STRIP FENCES LIFTED
-# The parser's and the ingress register's fences serve global placement only.
-# Legalizing the parser's 60,000 cells as a group took ten minutes a run,
-# against under two without it, and the ingress register's fence cannot hold
-# the 2,400 hold buffers of the s_axis_ inputs (DPL-0016). The banks and the
-# other fences hold their cells in the west strip.
+# FENCES LIFTED
+# The fences of the parser, the ingress register and the egress register
+# serve global placement only. Legalizing the parser's 60,000 cells as a
+# group took ten minutes a run, against under two without it, and the
+# ingress register's fence cannot hold the 2,400 hold buffers of the s_axis_
+# inputs (DPL-0016). In run p27 the legalizer could not place the egress
+# register's cells in their fence (DPL-0017), although its group filled only
+# 63.7% of it and still failed with the fence 1.8 um wider. Without the
+# fence 243 of its 1,180 cells end outside it, and none moves over 64 um.
+# The fences of the channel stages and of the register block stay.
 set block [ord::get_db_block]
-foreach name {u_parser u_stream_ingress} {
+foreach name {u_parser u_stream_ingress u_stream_egress} {
   set region [$block findRegion $name]
   if {$region eq "NULL"} {
     continue
