@@ -396,6 +396,24 @@ diagnosis and the fix of each.
      - none in sign-off
      - 16,648
      - qle_top_pass17.rst, qle_top_final.png, signoff/qle_top.txt
+   * - partitions eighteenth pass, rebuilt from a clean build folder
+     - final, whole sign-off
+     - bank +23.4, stats +67.7 (sign-off)
+     - 0
+     - bank +5.1, stats +5.4 (sign-off, FF)
+     - 0
+     - none in sign-off
+     - bank 1,295, stats 971 final
+     - qle_top_pass18.rst, signoff/qle_bank.txt, signoff/qle_stats.txt
+   * - qle_top eighteenth pass p27, the walker's exit formed ahead of the chain, from synthesis
+     - global route
+     - +16.0 placed, +0.3 after the tree, -72.1 at global route
+     - -14.82 ns at global route
+     - +5.6 at global route
+     - 0
+     -
+     - 16,714
+     - qle_top_pass18.rst, qle_top_p27_place.png
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
@@ -407,7 +425,7 @@ the top's first layout, in ``qle_top_pass8.rst``, the ninth in
 in ``qle_top_pass11.rst``, the twelfth in ``qle_top_pass12.rst``, the
 thirteenth in ``qle_top_pass13.rst``, the fourteenth in
 ``qle_top_pass14.rst``, the fifteenth in ``qle_top_pass15.rst``, the
-sixteenth in ``qle_top_pass16.rst`` and the seventeenth in
-``qle_top_pass17.rst``. TNS of a repaired tree is the
+sixteenth in ``qle_top_pass16.rst``, the seventeenth in
+``qle_top_pass17.rst`` and the eighteenth in ``qle_top_pass18.rst``. TNS of a repaired tree is the
 repair's sum over endpoints. The RTL freeze, with the outlines and the die area that follow
 from it, is recorded in ``rtl_freeze.rst``.
