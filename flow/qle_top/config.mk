@@ -163,6 +163,11 @@ export GRT_HOLD_MARGIN = 10
 export STREAM_HOLD_UNCERTAINTY = 35
 export PARTITION_HOLD_UNCERTAINTY = 16
 
+# Nets whose driver has less than GRT_HOLD_SETUP_GUARD ps of setup slack on
+# the global routes get no hold buffer there. The hold repair's delay cell
+# takes up to 135 ps at SS.
+export GRT_HOLD_SETUP_GUARD = 100
+
 # Drivers of pins over their slew limit on the global routes move up one
 # drive strength a pass, in up to GRT_SLEW_PASSES passes.
 export GRT_SLEW_PASSES = 3

@@ -35,6 +35,27 @@ global_route_stock -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS) \
 # 6,304 endpoints to repair, more than an hour at the rate the repair ran.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# SETUP-CRITICAL NETS
+# The hold repair buffers a path at the first driver whose loads miss hold,
+# often the launching register. Once setup fails on the global routes, its
+# setup check guards only the worst path. In run p27 it put a 135 ps delay
+# cell on the output of the parser's second_ahead[111], and the walker's
+# landing path behind that cell then failed by 71 ps. The nets of every
+# driver with less than GRT_HOLD_SETUP_GUARD ps of setup slack are kept
+# from both hold repairs below, so that they buffer further along the path,
+# nearer the endpoint.
+set guarded {}
+foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+  if {[get_property $pin slack_max] < $::env(GRT_HOLD_SETUP_GUARD)} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      lappend guarded $net
+    }
+  }
+}
+set_dont_touch $guarded
+puts "Setup-critical nets kept from the hold repair: [llength $guarded]"
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
 
 # STREAM STAGES
@@ -69,6 +90,8 @@ repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
 unset_path_exceptions -hold -to $stream_scan
 unset_clock_uncertainty -hold $stream_clocks
 unset_clock_uncertainty -hold $partition_clocks
+unset_dont_touch $guarded
+puts "Failing hold endpoints: [sta::endpoint_violation_count min]"
 global_route -start_incremental
 source $::env(PRE_DETAIL_PLACE_TCL)
 detailed_placement {*}$::env(LEGALIZER_REACH)
@@ -117,6 +140,9 @@ report_worst_slack -max
 report_worst_slack -min
 puts "max slew violations [sta::max_slew_violation_count]"
 puts "max capacitance violations [sta::max_capacitance_violation_count]"
+puts "Failing setup endpoints: [sta::endpoint_violation_count max]"
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1
 
 # The doubled M6 of top_stream_layer.tcl would be kept in the database,
 # where a later incremental route would read it without the regions that
