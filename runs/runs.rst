@@ -414,6 +414,15 @@ diagnosis and the fix of each.
      -
      - 16,714
      - qle_top_pass18.rst, qle_top_p27_place.png
+   * - qle_top nineteenth pass p28, p27 again from a clean folder, hold repair on the global routes kept off setup-critical nets
+     - global route, stopped in its second hold repair
+     - +16.0 placed, +0.3 after the tree
+     -
+     - -2.2 after the first repair on the global routes
+     - 0
+     -
+     -
+     - qle_top_pass19.rst
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
@@ -426,6 +435,7 @@ in ``qle_top_pass11.rst``, the twelfth in ``qle_top_pass12.rst``, the
 thirteenth in ``qle_top_pass13.rst``, the fourteenth in
 ``qle_top_pass14.rst``, the fifteenth in ``qle_top_pass15.rst``, the
 sixteenth in ``qle_top_pass16.rst``, the seventeenth in
-``qle_top_pass17.rst`` and the eighteenth in ``qle_top_pass18.rst``. TNS of a repaired tree is the
+``qle_top_pass17.rst``, the eighteenth in ``qle_top_pass18.rst`` and the
+nineteenth in ``qle_top_pass19.rst``. TNS of a repaired tree is the
 repair's sum over endpoints. The RTL freeze, with the outlines and the die area that follow
 from it, is recorded in ``rtl_freeze.rst``.
