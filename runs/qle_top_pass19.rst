@@ -87,6 +87,7 @@ alone and leave those paths as they are, but the guard works on whole nets
 and so keeps it out. A guard on the buffered loads instead of the net would
 let such buffers in.
 
-The second repair was still running after 40 minutes, and we stopped the
-run to record it. Its end, the slew passes, the setup figures on the global
+The second repair was still running after 38 minutes, at the worst hold
+of -2.2 ps left by the first, in its second sweep over the endpoints, and
+we stopped the run to record it. Its end, the slew passes, the setup figures on the global
 routes and detailed routing were not reached in this pass.
