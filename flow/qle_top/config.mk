@@ -215,7 +215,7 @@ export ECO_HOLD_TARGET = 10
 
 # top_eco_route.tcl then buffers what the swaps leave, in at most
 # ECO_BUFFER_PASSES passes for hold and as many for slew, and routes the
-# changed nets again. On p26 the swaps left hold misses whose paths hold
+# die again. On p26 the swaps left hold misses whose paths hold
 # only registers, the slowest of which stands at the regular flavour
 # already, and nine drivers over their slew limit. A hold buffer goes in
 # only where the endpoint keeps ECO_BUFFER_SETUP_MARGIN ps of setup, and

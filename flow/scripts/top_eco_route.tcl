@@ -1,9 +1,9 @@
 # ROUTED DATABASE
 # Hold misses that no flavour swap can mend, since the path holds no cell
 # that can move slower, and drivers that no swap brings under their slew
-# limit are repaired here with buffers and stronger cells. Only the nets
-# that change are routed again, on the parasitics that top_eco_parasitics.tcl
-# extracted before the swaps, which leave every route in place.
+# limit are repaired here with buffers and stronger cells, on the parasitics
+# that top_eco_parasitics.tcl extracted before the swaps, which leave every
+# route in place. The die is then routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_eco_swap.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -18,12 +18,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 puts "max slew violations [sta::max_slew_violation_count]"
-
-set block [ord::get_db_block]
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
 
 # OpenSTA gives a pin's location in metres.
 proc pin_location {pin} {
@@ -110,33 +104,21 @@ source $::env(PRE_DETAIL_PLACE_TCL)
 detailed_placement {*}$::env(LEGALIZER_REACH)
 check_placement -verbose
 
-# NETS TO ROUTE AGAIN
-# A resized cell keeps its origin but not its pin shapes, so the nets of
-# every new, moved or resized cell lose their wires.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] &&
-      [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-dict for {name net} $changed {
+# WIRES CLEARED
+# Every signal net loses its wires. Kept, they did not spare the detailed
+# router any net of the die, and it can stop on them with DRT-1231, a pin
+# without access point on a net whose wires it kept.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
     odb::dbWire_destroy $wire
+    incr cleared
   }
 }
-puts "ECO route: $hold_buffers hold buffers, [dict size $changed] nets to route again"
+puts "ECO route: $hold_buffers hold buffers, $cleared nets to route again"
 
 # GLOBAL AND DETAILED ROUTE
-# The global router routes only the nets without wires.
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -allow_congestion -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_route_drc.rpt \
