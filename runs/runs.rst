@@ -423,6 +423,15 @@ diagnosis and the fix of each.
      -
      -
      - qle_top_pass19.rst
+   * - qle_bank ECO route trial of the twentieth pass, 2,996 hold buffers, every signal net's wires cleared
+     - ECO route
+     -
+     -
+     -
+     -
+     - 0 after seven rounds, 56 min (old step with wires kept 1 h 25 min)
+     -
+     - qle_top_pass20.rst
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
@@ -435,7 +444,8 @@ in ``qle_top_pass11.rst``, the twelfth in ``qle_top_pass12.rst``, the
 thirteenth in ``qle_top_pass13.rst``, the fourteenth in
 ``qle_top_pass14.rst``, the fifteenth in ``qle_top_pass15.rst``, the
 sixteenth in ``qle_top_pass16.rst``, the seventeenth in
-``qle_top_pass17.rst``, the eighteenth in ``qle_top_pass18.rst`` and the
-nineteenth in ``qle_top_pass19.rst``. TNS of a repaired tree is the
+``qle_top_pass17.rst``, the eighteenth in ``qle_top_pass18.rst``, the
+nineteenth in ``qle_top_pass19.rst`` and the twentieth in
+``qle_top_pass20.rst``. TNS of a repaired tree is the
 repair's sum over endpoints. The RTL freeze, with the outlines and the die area that follow
 from it, is recorded in ``rtl_freeze.rst``.
