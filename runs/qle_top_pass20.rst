@@ -70,7 +70,10 @@ and M2 after its first round in routes that had been clean, with the wire
 length unchanged at 64,584 um. We stopped that run in its second round.
 
 A third run of the new step with a hold target of 6 ps put in 33 buffers,
-closer to what the top needs.
+closer to what the top needs, in three passes. Its router cleared the
+violations in five rounds, from 3,027, 369, 192 and 11 to none, in 47
+minutes, and the bank's wire length came to 64,647 um, against 64,584 um
+before the step.
 
 Top
 ---
