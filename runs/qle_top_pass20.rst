@@ -78,7 +78,14 @@ before the step.
 Top
 ---
 
-Run p29 repeats p28 from synthesis on the views of this pass, so that a
-later pass can start from its tree. It had not reached the global-route
-step when this pass ended, and the ECO route step has not run on the top
-in its new form.
+Run p29 repeats p28 from synthesis on the views of this pass, on eight
+threads, beside the bank trial. It gives p28's figures exactly up to the
+end of the tree step. The parser's synthesis area is 8,694.65 um2, the
+placement repair ends at +19.2 ps after 2,175 resizes, 122 buffers and 22
+clones, the tree step's setup repair ends at +0.3 ps, and its hold repair
+puts in 674 buffers and stops at -39.7 ps (RSZ-0064). Global placement
+took 41 minutes, the resize step 50 and the tree step 113.
+
+We stopped p29 six minutes into its global-route step, so that this pass
+could be recorded. The ECO route step has not run on the top in its new
+form.

@@ -432,6 +432,15 @@ diagnosis and the fix of each.
      - 0 after seven rounds, 56 min (old step with wires kept 1 h 25 min)
      -
      - qle_top_pass20.rst
+   * - qle_top twentieth pass p29, p28 again from a clean folder
+     - tree, stopped at the start of global route
+     - +16.0 placed, +0.3 after the tree
+     -
+     - -39.7 after the tree's hold repair
+     -
+     -
+     -
+     - qle_top_pass20.rst
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
