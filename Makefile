@@ -5,6 +5,11 @@ BUILD ?= build
 PARTITIONS = qle_bank qle_stats
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
+# SOURCE DATES
+ifeq ($(MAKELEVEL),0)
+$(info $(shell python3 scripts/source_dates.py $(BUILD) 2>&1 || echo "source dates: not restored"))
+endif
+
 # The platform's config.mk sets DONT_USE_CELLS after ours, so it goes on the
 # command line. DFFHQx4 has no scan twin, and clock gates come only from
 # qle_clock_gate.
@@ -46,13 +51,19 @@ $(addprefix route-,$(PARTITIONS)): route-%:
 $(addprefix finish-,$(PARTITIONS)): finish-%:
 	$(call orfs,$*) finish
 
+# The views are written only when the partition's layout is newer, since the
+# top's synthesis reads them and would otherwise run again after every
+# partition sign-off. The GDS is copied last and so marks a complete set.
 $(addprefix views-,$(PARTITIONS)): views-%: finish-%
-	mkdir -p $(BUILD)/$*/views
-	$(call view,$*,slow)
-	$(call view,$*,typical)
-	$(call view,$*,fast)
-	cp $(BUILD)/$*/results/6_final.gds $(BUILD)/$*/views/$*.gds
-	cp $(BUILD)/$*/results/6_final.v $(BUILD)/$*/views/$*.v
+	if [ ! -e $(BUILD)/$*/views/$*.gds ] || \
+	   [ $(BUILD)/$*/results/6_final.gds -nt $(BUILD)/$*/views/$*.gds ]; then \
+	  mkdir -p $(BUILD)/$*/views && \
+	  $(call view,$*,slow) && \
+	  $(call view,$*,typical) && \
+	  $(call view,$*,fast) && \
+	  cp $(BUILD)/$*/results/6_final.v $(BUILD)/$*/views/$*.v && \
+	  cp $(BUILD)/$*/results/6_final.gds $(BUILD)/$*/views/$*.gds; \
+	fi
 
 $(addprefix check-,$(PARTITIONS)): check-%:
 	DATABASE=$(BUILD)/$*/results/3_3_place_gp.odb $(OPENROAD) scripts/check_floorplan.tcl
