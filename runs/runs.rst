@@ -441,6 +441,15 @@ diagnosis and the fix of each.
      -
      -
      - qle_top_pass20.rst
+   * - qle_top twenty-first pass p29, from the tree step through global and detailed routing, the ECO step stopped in its tenth setup pass
+     - detailed route, no violation
+     - -72.1 at global route, -125.0 routed
+     - -12.87 ns at global route, -40.19 ns routed
+     - -2.2 at global route, -22.6 routed
+     - 0
+     - none after round 7 of detailed routing
+     -
+     - qle_top_pass21.rst
 
 The top's trial run is far from closure: the first parser alone is 88% of its
 cells and five times the top's size limit, so the top was placed to prove the
@@ -454,7 +463,7 @@ thirteenth in ``qle_top_pass13.rst``, the fourteenth in
 ``qle_top_pass14.rst``, the fifteenth in ``qle_top_pass15.rst``, the
 sixteenth in ``qle_top_pass16.rst``, the seventeenth in
 ``qle_top_pass17.rst``, the eighteenth in ``qle_top_pass18.rst``, the
-nineteenth in ``qle_top_pass19.rst`` and the twentieth in
-``qle_top_pass20.rst``. TNS of a repaired tree is the
+nineteenth in ``qle_top_pass19.rst``, the twentieth in
+``qle_top_pass20.rst`` and the twenty-first in ``qle_top_pass21.rst``. TNS of a repaired tree is the
 repair's sum over endpoints. The RTL freeze, with the outlines and the die area that follow
 from it, is recorded in ``rtl_freeze.rst``.
